@@ -1,0 +1,683 @@
+=============================
+Dumbleyung-DR specification
+=============================
+
+Dumbleyung-DR removes duplicate tracks from the track stream of one detector
+phi sector of the level-1 track trigger. It stores each event's tracks in a
+bucket store of eight banks, compares every track with the tracks of its
+neighbouring buckets on parallel compare lanes, keeps the higher-ranked track
+of each duplicate pair, folds the loser's stubs into the survivor's empty
+layers and sends the survivors on. The chip carries nine such slices.
+
+The block is one flat level, ``dumbleyung_dr``, on ASAP7. It runs at
+1.002 GHz (25 times the 40.08 MHz bunch clock) and must sign off at end of
+life at the slow corner. An event of 192 tracks and 2,300 candidate pairs must
+finish within its slot of 450 cycles (18 bunch crossings).
+
+The number of compare lanes is the parameter ``LANES``. It is 8 until the
+first synthesis and may be 8, 9 or 10. We then choose the value that comes
+nearest 50,000 standard cells among those whose modelled slot time is at most
+420 cycles, which leaves 30 cycles of the slot for what the model does not
+see.
+
+Ports, registers, word layouts and the behaviour at each reset edge are
+specified in the interface description.
+
+
+Function
+--------
+
+Words and parameters
+~~~~~~~~~~~~~~~~~~~~
+
+Tracks arrive from the fitter on a 128-bit valid/ready stream, at most one
+word per cycle. The stream carries event headers, tracks and event trailers,
+and any other word type is dropped and counted as a bad word. A track word
+holds six 10-bit stub addresses, one per layer, with 10'h3FF for an empty
+layer, and 64 bits of parameters. The layouts of all words are in the
+interface description, section Stream words. The parameter fields are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Use in the block
+   * - [63:58]
+     - quality
+     - Unsigned, higher is better. First key of the rank and of the fold.
+   * - [57:44]
+     - curvature
+     - 14 bits, two's complement. Bits [57:53] index the curvature bin map.
+   * - [43:28]
+     - phi
+     - 16 bits, with the sector bits in [43:41]. Bits [43:39] index the phi
+       bin map.
+   * - [27:16]
+     - tan lambda
+     - Passed through.
+   * - [15:6]
+     - z0
+     - Passed through.
+   * - [5:0]
+     - track ID
+     - Passed through.
+
+The output stream carries, per event, the header word as received, the
+survivors in rank order and a trailer with the survivor count and the two
+overflow flags of the event. Events leave in the order in which they arrived.
+
+Framing
+~~~~~~~
+
+Outside an event, a header opens an event, and a track or trailer is dropped
+and counted in FRAMING_DROPS. Inside an event, a trailer closes it. A header
+inside an event closes the current event as if its trailer had come, counts
+one framing fault and opens a new event. Bad words are dropped and counted
+anywhere and never change the framing state. After ``rst_n`` the input is
+outside an event, so every word up to the next header is dropped.
+
+An event with no stored tracks gives its header and a trailer with a count of
+zero.
+
+Binning and storage
+~~~~~~~~~~~~~~~~~~~
+
+The binner maps each track to a bucket (c, p) with two programmable bin maps
+of 32 entries each:
+
+- c = CMAP[curvature bits [57:53]], the top five curvature bits taken as an
+  unsigned index.
+- p = PMAP[phi bits [43:39]], the sector bits and the top two local phi bits.
+- Both bins are 0 to 7, so there are 64 buckets. The bucket index is 8c + p.
+
+Each event holds at most 256 tracks and each bucket at most 16. A track is
+handled in this order:
+
+#. If 256 tracks of the event are already stored, it is dropped, counted in
+   EVENT_DROPS and the event overflow flag is set.
+#. Otherwise, if its bucket already holds 16 tracks, it is dropped, counted in
+   BUCKET_DROPS and the bucket overflow flag is set.
+#. Otherwise it is stored. Its arrival index is the number of tracks stored
+   before it in the event, and its position k is the number stored before it
+   in its bucket.
+
+The event goes on after a drop. Position k of bucket (c, p) is stored in bank
+(c + 3p + k) mod 8 at address {half, c[2:0], p[2:0], k[3]}. Each bank thus
+holds exactly two slots of every bucket per half, the candidates of any track
+spread evenly over the eight banks, and the first track of each bucket starts
+on a different bank. The parameter SRAM of the bank holds bits [63:0] of the
+word and the stub SRAM at the same address holds {4'b0, word[123:64]}.
+
+Duplicates
+~~~~~~~~~~
+
+Two stored tracks are a candidate pair when their buckets differ by at most
+one in c and at most one in p, without wrap. The same bucket counts. Their
+shared count is the number of layers in which both stubs are present and
+equal. They are duplicates when the shared count reaches the threshold
+(THRESHOLD register). A threshold of 0 makes every candidate pair a duplicate
+and a threshold of 7 never matches.
+
+The rank of a track is its quality, higher first, and then its arrival index,
+lower first. Duplicates are removed greedily in rank order:
+
+- The highest-ranked track that is neither a loser nor already a reference
+  becomes the next reference.
+- Every lower-ranked neighbour that is not yet a loser and is a duplicate of
+  the reference becomes its loser.
+- A loser is never a reference and is never compared again.
+
+Put another way, in rank order a track survives unless a higher-ranked
+survivor in a neighbouring bucket is its duplicate, and a loser belongs to the
+highest-ranked such survivor. The result depends only on the event and its
+configuration, so the reference model predicts the output exactly.
+
+Fold
+~~~~
+
+Comparisons always use the stubs as received. After the duplicates are
+resolved, each empty layer of a survivor is filled from its own losers that
+have a stub in that layer. Among them the higher quality wins, then the lower
+bucket index, then the lower position k. The stored record carries no arrival
+index, so the fold order uses only what the record and its slot give. A layer
+that no loser fills stays empty.
+
+Output words
+~~~~~~~~~~~~
+
+A survivor word carries type 0, the merged stubs and the parameters as
+received. The trailer carries the survivor count (0 to 256) and the event and
+bucket overflow flags. An event can produce up to 258 output words, more than
+the 128-word output FIFO holds, so the compare of a large event stalls on a
+full FIFO when the sorter holds ``srv_ready`` low.
+
+Configuration per event
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the clk domain and are the only copy of the
+configuration. Each event uses the configuration that the registers held in
+the cycle in which its header was accepted at the port, for binning and for
+the compare. A register write performed in that same cycle is not seen. The
+value travels with the event as follows:
+
+- The input port holds one pending snapshot register, which is loaded in the
+  cycle in which a header is accepted.
+- ``trk_ready`` stays low from the cycle after a header is accepted until that
+  header has entered the binner, so no second header is accepted while the
+  pending snapshot is in use. The header can wait there for a few hundred
+  cycles while the previous event is still compared.
+- When the header enters the binner, the pending snapshot is copied into the
+  snapshot of the fill half, whose bin maps the binner uses.
+- At the swap, the threshold of the fill half's snapshot becomes the
+  threshold of the compare half. The bin maps are not needed after the fill.
+
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``dd_trk_in``
+     - Two-entry skid buffer, word type decode, bad words, pending header and
+       its configuration snapshot.
+   * - ``dd_binner``
+     - Framing, bin maps, bucket fill counters, storage limits and overflow
+       counting, fill write requests, fill-half snapshot.
+   * - ``dd_track_table``
+     - Per half, the quality and slot of each arrival index (256 entries).
+   * - ``dd_sched``
+     - Reference selection in rank order, candidate sets, bank and lane
+       arbitration, committed loser and assigned bits per slot.
+   * - ``dd_bank`` (x8)
+     - Bank port with address, write data and clock gate, and the parameter
+       and stub SRAM behind ``dd_sram_256x64``.
+   * - ``dd_xbar``
+     - 8 x LANES bank-select multiplexers of 128-bit records, with multicast.
+   * - ``dd_lane`` (x LANES)
+     - Active and next reference records, stub compare per layer, shared
+       count against the threshold, duplicate decision, provisional store.
+   * - ``dd_merge``
+     - Commit queue, commit in rank order, loser marking, stub fold, survivor
+       records.
+   * - ``dd_obuf``
+     - Output FIFO of 128 words in two 128x64 macros behind
+       ``dd_sram_128x64``, registered output stage.
+   * - ``dd_apb``
+     - APB slave in the pclk domain, request and acknowledge crossing, register
+       file in the clk domain.
+   * - ``dd_icg``, ``dd_sync``
+     - Wrappers of the kit's clock gate and of a two-flop synchronizer.
+
+The two halves of the bucket store alternate. The binner fills one half while
+the scheduler and the lanes work on the other.
+
+Compare engine
+~~~~~~~~~~~~~~
+
+A reference is *assigned* when the scheduler gives it to a lane. The *oldest*
+reference is the highest-ranked assigned reference that has not yet committed
+or been discarded. Each slot of each half has a committed loser bit, written
+only at commit, and an assigned bit. Reference selection and the grant loop
+see both as registered at the start of the cycle, so a bit set by a commit
+takes effect in the following cycle.
+
+The engine follows these rules, and the model's cycle estimate follows them
+exactly:
+
+#. **Fill.** The binner writes one stored track per cycle into its bank in the
+   fill half, to the parameter and the stub SRAM at one address. The write
+   takes its bank for that cycle and reads on that bank wait.
+#. **Reference selection.** A pointer walks the compare half in rank order and
+   examines one track per cycle. A track whose committed loser bit is set is
+   skipped, which uses that cycle. Otherwise the track is assigned to the
+   lowest-numbered lane whose next-reference register is free, provided the
+   commit queue has room, and its assigned bit is set. Its candidate set is
+   fixed at assignment and contains the stored slots of its (up to) nine
+   neighbour buckets that have not been assigned as a reference, itself
+   excluded. Because
+   assignment follows rank order, these are exactly its lower-ranked
+   neighbours.
+#. **Lanes.** A lane holds an active reference, which issues candidate reads,
+   and a next reference. Every reference first reads its own record (a
+   reference load, one bank access), and a lane's pending reference load goes
+   before its candidate reads. When the active reference has issued its last
+   candidate the lane is released, and the next reference becomes active in
+   the following cycle. A reference without candidates still needs its
+   reference load. Lanes are never held until their reference commits.
+#. **Grant loop.** In every cycle each lane requests every bank in which it has
+   a pending read. Lanes are served in the rank order of their oldest
+   reference. Each lane takes the lowest-numbered bank among its requests that
+   is neither written by the binner nor granted to an older lane in this
+   cycle, and in that bank its first pending slot in order of bucket index,
+   then position. Pending candidates whose committed loser bit is set are
+   dropped without a read. Each bank gives at most one access and each lane
+   receives at most one record per cycle, reference loads included.
+#. **Multicast.** A granted candidate read is also delivered to every other
+   lane that has no grant of its own in that cycle, no reference load pending
+   and the same slot pending as a candidate, and that may receive a read under
+   rule 7. Those lanes clear the slot from their pending set. Other lanes keep
+   it pending.
+#. **Pipeline.** The read pipeline is given in the table below. A duplicate
+   decision is registered five cycles after the grant, and an assertion in the
+   RTL holds the bound from read request to decision at 7 cycles.
+#. **Provisional store.** Each lane has a provisional store. A lane whose
+   active reference is not the oldest may take a candidate read, by grant or
+   by multicast, only while its store has a free entry. The entry is reserved
+   in the grant cycle, so every decision in flight has its place. A
+   non-duplicate decision frees the entry. A duplicate decision keeps it,
+   with the loser's slot, quality and stub word. Reads of the oldest
+   reference need no entry. The model reports the largest occupancy and the
+   depth is set from it with margin.
+#. **Commit.** References commit in rank order through a commit queue of at
+   least 2 x LANES entries. When a reference becomes the oldest it is
+   discarded if its own committed loser bit is set. A younger reference whose
+   committed loser bit becomes set is cancelled at once and frees its lane
+   registers and store entries. Otherwise the oldest reference's provisional
+   losers are taken one per cycle. Those already committed as losers are
+   dropped, and the others get their committed loser bit and join the fold.
+   Decisions of the oldest reference are final when made, and a final
+   duplicate decision is also dropped when the candidate is already a
+   committed loser. When its last decision is final, the survivor record
+   (folded stubs and parameters) goes to the output and the next reference
+   becomes the oldest.
+#. **Swap.** The halves swap when the fill has closed its event and the
+   compare of the previous event has written its trailer into the output
+   FIFO. The compare of an event starts after the swap, with its header word
+   written to the output first.
+
+The oldest reference never waits for a store entry and always has the highest
+priority in the grant loop, so the commit queue drains and the engine cannot
+deadlock. Speculation never changes the result, because only committed loser
+bits skip candidates or drop references and the fold is computed at commit
+from the losers that remain.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Conflict check and grant, bank address registered in the scheduler.
+   * - 1
+     - Address wire to the bank, captured by the SRAM at the end of the cycle.
+   * - 2
+     - SRAM clock-to-output, wire and bank-select multiplexer, captured at the
+       lane input.
+   * - 3
+     - Stub compare per layer.
+   * - 4
+     - Shared count against the threshold, rank compare, decision registered.
+   * - 5
+     - Commit and loser marking when the reference is the oldest.
+
+The bound of 7 cycles leaves room for one more register on the read path if
+the wire from the farthest bank needs it.
+
+Output FIFO
+~~~~~~~~~~~
+
+``dd_merge`` writes the header, the survivor records and the trailer of each
+event into the output FIFO. The FIFO macros are single-ported. When a write
+and a read want the port in the same cycle they alternate, so neither waits
+more than one cycle. The registered output stage holds ``srv_data`` stable
+while ``srv_valid`` is high and ``srv_ready`` is low.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 50
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 16
+     - Per bank one parameter SRAM and one stub SRAM at the same address. Bit 7
+       of the address selects the half.
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2
+     - Output FIFO of 128 words, bits [63:0] in one macro and [127:64] in the
+       other.
+
+Each macro sits behind its wrapper (``dd_sram_256x64``, ``dd_sram_128x64``)
+and each bank and each output FIFO macro has its own clock gate. Both macro
+types are single-ported with one access per cycle. The design uses
+``rd_out`` only in the cycle after a read and never reads a word of the
+current half that has not been written in it.
+
+The kit's behavioural model of the 128x64 macro is an empty stub and that of
+the 256x64 macro ORs write data into the array. We therefore simulate with our
+own models, which keep the kit's module and pin names. On a clock edge with
+``ce_in`` high, a write stores ``wd_in`` and a read loads ``rd_out``, which is
+otherwise unchanged. The array is not initialised.
+
+The macro timing views are typical only (TT, 0.7 V, 25 C). Timing figures of
+paths through a macro are estimates until a slow-corner view exists, and we
+carry a 10% derate on the macros to stand in for the slow corner.
+
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 998 ps (func), 10 ns (shift)
+     - Everything but the APB slave, including the register file.
+   * - ``pclk``
+     - 10 ns
+     - APB slave. Asynchronous to ``clk``.
+
+The two clocks are unrelated. The only crossings are in ``dd_apb``. They are
+the request (pclk to clk) and the acknowledge (clk to pclk), each through a
+``dd_sync``, and the buses that they qualify. The captured address and write
+data are stable while the request is high, and the read data and error bit
+are held stable while the acknowledge is high. Those buses are constrained to
+one ``clk`` period as a data-path-only maximum delay, so they settle before
+the synchronised strobe is seen. There is no other path between the clocks.
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` is an ordinary input synchronous to ``clk``. It
+passes two plain flops in the top, and the second one (``rst_int_n``) resets
+every clk-domain flop that needs a reset. ``presetn`` is synchronous to
+``pclk`` and resets the APB slave directly. The handshake outputs
+``trk_ready`` and ``srv_valid`` are gated by the ``rst_n`` pin and
+``apb_pready`` by the ``presetn`` pin, so no transfer completes while the
+logic behind the port is in reset. The cycle counts of both edges of each
+reset are given in the interface description, section Resets.
+
+Some flops are deliberately left out of ``rst_int_n``:
+
+- The acknowledge flop and both synchronizers of the APB crossing, so that a
+  reset of one domain neither creates nor loses a transfer.
+- The read data and error hold registers of the crossing. They load only when
+  an access is served, so a reset while the acknowledge is high cannot change
+  them under the pclk capture.
+- Datapath registers that are qualified by a reset valid bit.
+
+The clk tree targets 350 ps of insertion delay and 80 ps of skew, SRAM clock
+pins behind the bank clock gates included.
+
+
+Test
+----
+
+Scan flops are inserted after synthesis. There are 16 chains, each within one
+clock domain and stitched by location. The pclk flops (about 100) are on
+their own chain, ``scan_in[15]`` to ``scan_out[15]``, and chains 0 to 14
+share the clk flops, about 1,000 each. In shift mode both clocks run at
+100 MHz with ``scan_en`` high, so one load takes about 10 us.
+
+Every clock gate (per bank, per lane, per output FIFO macro) is the kit's ICG
+behind ``dd_icg`` with its test enable on ``scan_en``, so every flop is
+clocked during shift. The SRAMs are not scanned. They are black boxes for the
+pattern generator, and the logic around them is observed at the scan flops
+that drive their inputs and controlled at the flops that capture their
+outputs. In functional mode ``scan_en`` is held low.
+
+A scan shift simulation pushes a pattern through every chain, and a short
+four-state simulation checks that no control output is unknown after reset.
+
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its wide side east-west, about
+255 x 170 um, fixed at RTL freeze from the first synthesis. The layout
+follows the data flow from the track pins in the west through the bucket
+store and lanes to the survivor pins in the east.
+
+- A 25 x 25 um keep-out at the northwest corner holds the slice's ageing and
+  temperature monitor. It has no cells, no rails and no routing below M8.
+- Four banks stand along the north edge and four along the south edge, from
+  x = 30 um eastward, banks 0 to 3 in the north row and 4 to 7 in the south
+  row, west to east. The macro pins are on one long side. In each bank the
+  parameter SRAM is mirrored so that its pins face the stub SRAM's pins across
+  a channel of about 10 um, which holds the bank port and its clock gate. A
+  bank is thus about 43.4 um wide, and channels of about 6 um separate the
+  banks, so a row ends near x = 222 um.
+- The band between the rows, about 80 um high, holds the scheduler and track
+  table in its west half, the crossbar and lanes in its centre, and the
+  merger in its east part.
+- The two output FIFO macros stand at the east edge in the middle of the band,
+  pins facing west, beside the survivor pins.
+- The west strip (x below 30 um) holds the input skid buffer and the binner
+  next to the track pins, with the APB slave in its southwest corner beside
+  the APB and scan pins.
+
+Pins:
+
+- Track input (130 pins) on the west edge below the keep-out, with
+  ``trk_ready`` at its south end.
+- Survivor output (130 pins) on the east edge, with ``srv_valid`` at its south
+  end.
+- APB and scan (116 pins) on the south edge in the 30 um west of the bank
+  row.
+- ``clk`` and ``rst_n`` on the south edge in the middle channel of the south
+  bank row, near x = 126 um. The clk trunk rises from there into the band.
+
+``trk_ready`` and ``srv_valid`` sit at the south ends of their edges because
+the ``rst_n`` gating is a pin-to-pin path (section Sizes and margins).
+
+Signals use M1 to M7, with routing over the macros on M5 to M7. The power grid
+is M1 and M2 rails with a mesh on M8 (horizontal) and M9 (vertical), joined by
+via stacks, with straps from M8 down to the macros' M4 supply pins. Clock
+trunks, from the root to the last stage before the leaf drivers, are on M6
+and M7 only.
+
+The grid is fed at bump positions on M9 rather than over every top strap.
+VDD and VSS points alternate every 20 um along rows 40 um apart, and each row
+is shifted by 20 um against the next, so that there is one VDD and one VSS
+point in every 40 x 40 um. With the outline above, the rows are at
+y = 25, 65, 105 and 145 um. In the rows at y = 25 and 105 um, VDD is at
+x = 17.5 + 40i um and VSS at x = 37.5 + 40i um (i = 0 to 5), and the rows at
+y = 65 and 145 um swap them. These are 24 VDD and 24 VSS points, and the M9
+straps pass through every one.
+
+
+Grade and targets
+-----------------
+
+The grade is applied by a script over the installed kit and only adds margin
+or limits:
+
+- A 6% late derate on cell and macro delays at the slow corner for setup, on
+  top of the 5% OCV.
+- Hold is checked with fresh cells at the fast corner.
+- A maximum transition of 90 ps on data nets and 60 ps on clock nets.
+- Clock trunks on M6 and M7 only. The hand-over includes a report of clock
+  wire length by layer that shows no trunk wire below M6 beyond pin access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Corner
+     - SS, 0.63 V, 100 C, 5% OCV plus the ageing derate. Hold also at FF.
+   * - ``clk``
+     - 998 ps, setup uncertainty 30 ps, hold uncertainty 8 ps
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func`` and ``shift`` (both clocks at 100 MHz)
+   * - Track port
+     - 450 ps in and out
+   * - Survivor port
+     - 500 ps in and out
+   * - APB
+     - 5 ns in and out
+   * - ``rst_n``, ``presetn``
+     - 300 ps and 2 ns input delay
+   * - Port drive and load
+     - BUFx2_ASAP7_75t_R, 5 fF
+   * - Clock skew, insertion delay
+     - 80 ps, 350 ps
+   * - SLVT share
+     - At most 32% of cells
+   * - Starting utilization
+     - 50%
+   * - Static IR drop
+     - 3% per rail, with 2.0 mW per 256x64 and 1.2 mW per 128x64 macro
+   * - Slot
+     - At most 450 cycles per event (``FIGURE slot_cycles``)
+   * - Standard cells
+     - About 50,000, set by LANES
+   * - Macros
+     - 16 x 256x64, 2 x 128x64
+
+Port budgets are counted from the mean clock arrival. Every input is captured
+in a flop near its pin and every output leaves a flop, with two exceptions:
+the reset gating of the handshake outputs, and the ready flop of the track
+port, which decodes the type of the word being accepted so that it can close
+the port behind a header.
+
+
+Sizes and margins
+-----------------
+
+SRAM read cycle
+~~~~~~~~~~~~~~~
+
+Cycle 2 of the read pipeline carries the macro, the wire from the farthest
+bank and the bank-select multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Macro clock-to-output, 218 ps x 1.10 (typical-only view) x 1.06 (ageing)
+     - 254
+   * - 5% OCV on the macro
+     - 13
+   * - Wire from the farthest bank, about 190 um with repeaters (estimate)
+     - 180
+   * - 8:1 bank-select multiplexer, three levels (estimate)
+     - 90
+   * - Lane flop setup
+     - 35
+   * - Clock skew between macro and lane flop
+     - 80
+   * - Total against 998 - 30 = 968 ps
+     - 652
+
+About 316 ps remain. The address in cycle 1 has the same wire and the
+macro's 50 ps setup, and closes with more margin. These figures rest on the
+typical-only macro view and are estimates.
+
+Bank and lane work
+~~~~~~~~~~~~~~~~~~
+
+An event of 192 tracks with 2,300 candidate pairs needs at most 192 reference
+loads, 2,300 candidate reads and 192 fill writes of the next event on the
+banks, 2,684 accesses or 336 cycles per bank on average. The busiest bank
+sets the limit, and striping buckets over the banks keeps it near the average.
+The lanes take 2,300 pairs and 192 reference loads, 2,492 records over 8 lanes
+or 312 cycles. Both must fit in the slot with arbitration losses, the
+pipeline and the drain at the swap. The model reports the slot cycles, the
+busiest bank, multicast hits, reads of tracks that later turn out to be losers
+and the provisional store occupancy.
+
+From read request to duplicate decision the pipeline takes 5 cycles, inside
+the required 7. The grant loop (conflict check, grant, pending mask update and
+the store check) is about 30 gate levels and must close in one cycle at the
+slow corner with the ageing derate. It stays a risk until the first
+synthesis.
+
+Output FIFO port
+~~~~~~~~~~~~~~~~
+
+Every output word is written once and read once through the single port. An
+event of 192 survivors gives a header, 192 survivors and a trailer, so
+2 x 194 = 388 port cycles of the 450-cycle slot.
+
+Port budgets
+~~~~~~~~~~~~
+
+With flops at the pins, a track input has 998 - 30 - 450 = 518 ps for its
+wire and setup, and a survivor input 468 ps. The ready flop of the track port
+adds about four gate levels of type decode inside those 518 ps.
+
+The reset gating is a pin-to-pin path. From ``rst_n`` (300 ps) to
+``srv_valid`` (500 ps) it has 998 - 30 - 300 - 500 = 168 ps, and to
+``trk_ready`` (450 ps) 218 ps. With ``rst_n`` near x = 126 um and the two
+handshake pins at the south ends of the west and east edges, each path has
+about 130 um of wire and one gate. This is tight at the slow corner and is
+checked at the first placement.
+
+On APB the pin-to-pin path from ``presetn`` (2 ns) to ``apb_pready`` (5 ns)
+has 2.97 ns.
+
+Storage and area
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Storage
+     - Flops
+   * - Track table, 2 halves x 256 x (6-bit quality, 10-bit slot)
+     - 8,192
+   * - Committed loser and assigned bits of the compare half, 2 x 1,024
+     - 2,048
+   * - Lanes at 8, two reference records, candidate record and compare
+       stages
+     - about 3,400
+   * - Fill counters, skid buffer, snapshots, headers, output stage
+     - about 960
+   * - Total
+     - about 14,600
+
+The commit queue and the provisional stores come on top, sized by the model.
+At about 0.36 um2 per scan flop the storage is about 5,300 um2. With about
+35,000 other cells at about 0.1 um2 and about 700 um2 of hold buffers and
+clock tree, the cells come to about 9,500 um2. Beside the macros
+(16 x 702.2 + 2 x 361.2 = 11,958 um2) that is about 21,500 um2, or
+43,000 um2 of core at 50% utilization. At 3:2 this is about 255 x 170 um.
+
+The height is two bank rows of 42 um and a band of about 80 um with margins.
+The width is the 30 um west strip, four banks of 43.4 um with three 6 um
+channels (to x = 222 um) and the output FIFO and merger east of the rows. The
+116 APB and scan pins fit in the 30 um of south edge west of the bank row.
+The first synthesis gives the cell area and fixes the outline, which is then
+frozen with the RTL.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros take 16 x 2.0 + 2 x 1.2 = 34.4 mW. We carry about 20 mW for the
+logic until the first power run on the workload activity replaces it, so
+about 54 mW or 87 mA at 0.63 V, about 3.6 mA per VDD point.
+
+The limit is 3% per rail, 18.9 mV. Drops along a hierarchy add, so the limit
+has to be shared between the levels. As a flat block with ideal sources at
+the stated points, the block takes the whole 3%. At chip integration the
+chip's bumps must therefore sit at these points, so that the top grid adds no
+static drop between bump and block. If the top grid must carry current to
+them, the block is re-closed against the share that chip integration leaves
+it.
