@@ -1,0 +1,506 @@
+import argparse
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dd_model as dm
+
+BANKS = 8
+FIFO_WORDS = 128
+MERGE_SLOTS = 2
+DECISION_LATENCY = 5
+READ_TO_SRV = 2
+CYCLE_LIMIT = 200000
+
+# Rule relaxations, each one alone, to find which planned rule costs most.
+RELAXATIONS = {
+    "fill_free": "fill writes never block reads",
+    "load_free": "reference loads take no bank or lane cycle",
+    "select_fast": "reference selection skips losers and assigns to every free lane in one cycle",
+    "commit_fast": "commit takes every provisional loser in one cycle",
+    "fifo_free": "output FIFO reads and writes never share a port",
+    "multicast_off": "no multicast",
+    "queue_large": "commit queue of 64 references",
+    "bank_most": "lane takes the free bank that holds most of its pending reads",
+    "age_rotate": "lanes served in rotating order instead of age order",
+}
+
+
+class Reference:
+    def __init__(self, index, lane, candidates):
+        self.index = index
+        self.lane = lane
+        self.pending = candidates
+        self.load_pending = True
+        self.inflight = 0
+        self.reserved = 0
+        self.provisional = []
+        self.losers = []
+        self.cancelled = False
+
+
+class Lane:
+    def __init__(self, number):
+        self.number = number
+        self.active = None
+        self.next = None
+        self.store = 0
+        self.store_peak = 0
+
+
+class Compare:
+    """Compare half of one event, cycle by cycle."""
+
+    def __init__(self, event, lanes, store_depth, queue_depth, relax, stats):
+        self.event = event
+        self.tracks = event.tracks
+        self.threshold = event.config.threshold
+        self.relax = relax
+        self.stats = stats
+        self.store_depth = store_depth
+        self.queue_depth = queue_depth
+        count = len(self.tracks)
+        self.order = sorted(range(count), key=lambda i: self.tracks[i].rank_key)
+        self.rank = {index: position for position, index in enumerate(self.order)}
+        self.neighbour_order = []
+        for a in self.tracks:
+            near = [b.arrival for b in self.tracks if b is not a and dm.neighbours(a, b)]
+            near.sort(key=lambda i: (self.tracks[i].bucket, self.tracks[i].k))
+            self.neighbour_order.append(near)
+        self.committed = [False] * count
+        self.owner = [None] * count
+        self.assigned = [False] * count
+        self.reference_of = {}
+        self.pointer = 0
+        self.lanes = [Lane(n) for n in range(lanes)]
+        self.queue = collections.deque()
+        self.decisions = collections.defaultdict(list)
+        self.reads = []
+        self.records = []
+        self.finished = False
+
+    # COMMITTED LOSER BITS
+
+    def commit_loser(self, candidate, reference):
+        self.committed[candidate] = True
+        self.owner[candidate] = reference.index
+        reference.losers.append(candidate)
+        victim = self.reference_of.get(candidate)
+        if victim is not None and not victim.cancelled:
+            self.cancel(victim)
+
+    def cancel(self, reference):
+        reference.cancelled = True
+        lane = self.lanes[reference.lane]
+        lane.store -= reference.reserved + len(reference.provisional)
+        reference.reserved = 0
+        reference.provisional = []
+        reference.pending = []
+        if lane.active is reference:
+            lane.active = None
+        if lane.next is reference:
+            lane.next = None
+        self.queue.remove(reference)
+        self.stats["cancelled"] += 1
+
+    def oldest(self):
+        return self.queue[0] if self.queue else None
+
+    # DECISIONS AT THE COMMIT STAGE
+
+    def decide(self, cycle):
+        for reference, candidate, reserved in self.decisions.pop(cycle, []):
+            if reference.cancelled:
+                continue
+            reference.inflight -= 1
+            lane = self.lanes[reference.lane]
+            duplicate = dm.is_duplicate(self.tracks[reference.index], self.tracks[candidate],
+                                        self.threshold)
+            if reference is self.oldest():
+                if reserved:
+                    reference.reserved -= 1
+                    lane.store -= 1
+                if duplicate and not self.committed[candidate]:
+                    self.commit_loser(candidate, reference)
+            elif duplicate:
+                reference.reserved -= 1
+                reference.provisional.append(candidate)
+            else:
+                reference.reserved -= 1
+                lane.store -= 1
+
+    # COMMIT IN RANK ORDER
+
+    def commit(self, merge_out):
+        head = self.oldest()
+        if head is None:
+            return
+        if self.committed[head.index]:
+            self.cancel(head)
+            return
+        if head.provisional:
+            takes = len(head.provisional) if self.relax.get("commit_fast") else 1
+            lane = self.lanes[head.lane]
+            for _ in range(takes):
+                candidate = head.provisional.pop(0)
+                lane.store -= 1
+                if not self.committed[candidate]:
+                    self.commit_loser(candidate, head)
+            return
+        if head.load_pending or head.pending or head.inflight:
+            return
+        if len(merge_out) >= MERGE_SLOTS:
+            return
+        survivor = self.tracks[head.index]
+        losers = [self.tracks[i] for i in head.losers]
+        merged = dm.fold(survivor, losers)
+        merge_out.append((dm.survivor_word(survivor, merged), False))
+        self.records.append(head.index)
+        self.queue.popleft()
+
+    # LANE RELEASE AND PROMOTION
+
+    def release(self):
+        for lane in self.lanes:
+            active = lane.active
+            if active is not None:
+                active.pending = [c for c in active.pending if not self.committed[c]]
+                if not active.load_pending and not active.pending:
+                    lane.active = None
+            if lane.next is not None:
+                lane.next.pending = [c for c in lane.next.pending if not self.committed[c]]
+            if lane.active is None and lane.next is not None:
+                lane.active = lane.next
+                lane.next = None
+
+    # GRANT LOOP
+
+    def may_receive(self, lane, reference):
+        if reference is self.oldest() or self.store_depth is None:
+            return True
+        return lane.store < self.store_depth
+
+    def receive(self, cycle, lane, reference, candidate):
+        reserved = reference is not self.oldest()
+        if reserved:
+            reference.reserved += 1
+            lane.store += 1
+            lane.store_peak = max(lane.store_peak, lane.store)
+        reference.inflight += 1
+        self.decisions[cycle + DECISION_LATENCY].append((reference, candidate, reserved))
+
+    def arbitrate(self, cycle, fill_banks):
+        requests = []
+        for lane in self.lanes:
+            load = None
+            for reference in (lane.active, lane.next):
+                if reference is not None and reference.load_pending:
+                    load = reference
+                    break
+            if load is not None and self.relax.get("load_free"):
+                load.load_pending = False
+                self.stats["loads"] += 1
+                load = None
+            active = lane.active
+            age = min((self.rank[r.index] for r in (active, lane.next) if r is not None),
+                      default=None)
+            if load is not None:
+                requests.append((age, lane, load, True))
+            elif active is not None and active.pending and self.may_receive(lane, active):
+                requests.append((age, lane, active, False))
+        if self.relax.get("age_rotate"):
+            requests.sort(key=lambda request: (request[1].number - cycle) % len(self.lanes))
+        else:
+            requests.sort(key=lambda request: request[0])
+
+        taken = set() if self.relax.get("fill_free") else set(fill_banks)
+        granted = set()
+        reads = []
+        for _, lane, reference, is_load in requests:
+            if is_load:
+                bank = self.tracks[reference.index].bank
+                if bank in taken:
+                    continue
+                taken.add(bank)
+                granted.add(lane.number)
+                reference.load_pending = False
+                self.stats["bank"][bank] += 1
+                self.stats["loads"] += 1
+                continue
+            banks = sorted({self.tracks[c].bank for c in reference.pending} - taken)
+            if not banks:
+                continue
+            bank = banks[0]
+            if self.relax.get("bank_most"):
+                load = collections.Counter(self.tracks[c].bank for c in reference.pending)
+                bank = max(banks, key=lambda b: (load[b], -b))
+            candidate = next(c for c in reference.pending if self.tracks[c].bank == bank)
+            reference.pending.remove(candidate)
+            taken.add(bank)
+            granted.add(lane.number)
+            self.stats["bank"][bank] += 1
+            self.stats["reads"] += 1
+            self.reads.append((candidate, reference.index))
+            self.receive(cycle, lane, reference, candidate)
+            reads.append(candidate)
+
+        # MULTICAST
+        if self.relax.get("multicast_off"):
+            return
+        for lane in self.lanes:
+            active = lane.active
+            if lane.number in granted or active is None or active.load_pending:
+                continue
+            if not self.may_receive(lane, active):
+                continue
+            for candidate in reads:
+                if candidate in active.pending:
+                    active.pending.remove(candidate)
+                    self.stats["multicast"] += 1
+                    self.receive(cycle, lane, active, candidate)
+                    break
+
+    # REFERENCE SELECTION
+
+    def select(self):
+        assignments = len(self.lanes) if self.relax.get("select_fast") else 1
+        while self.pointer < len(self.order) and assignments > 0:
+            index = self.order[self.pointer]
+            if self.committed[index]:
+                self.pointer += 1
+                if self.relax.get("select_fast"):
+                    continue
+                return
+            lane = next((l for l in self.lanes if l.next is None), None)
+            if lane is None or len(self.queue) >= self.queue_depth:
+                return
+            candidates = [c for c in self.neighbour_order[index] if not self.assigned[c]]
+            reference = Reference(index, lane.number, candidates)
+            self.assigned[index] = True
+            self.reference_of[index] = reference
+            lane.next = reference
+            self.queue.append(reference)
+            self.pointer += 1
+            assignments -= 1
+
+    def step(self, cycle, fill_banks, merge_out):
+        self.decide(cycle)
+        self.commit(merge_out)
+        self.release()
+        self.arbitrate(cycle, fill_banks)
+        self.select()
+        idle = all(l.active is None and l.next is None for l in self.lanes)
+        if self.pointer >= len(self.order) and not self.queue and idle and not self.decisions:
+            if len(merge_out) < MERGE_SLOTS:
+                count = len(self.records)
+                merge_out.append((dm.trailer_word(count, self.event.event_overflow,
+                                                  self.event.bucket_overflow), True))
+                self.finished = True
+
+    def wasted_reads(self):
+        """Reads by a reference that was cancelled, or of a loser owned by a higher rank."""
+        wasted = 0
+        for candidate, reader in self.reads:
+            owner = self.owner[candidate]
+            if self.reference_of[reader].cancelled:
+                wasted += 1
+            elif owner is not None and self.rank[owner] < self.rank[reader]:
+                wasted += 1
+        return wasted
+
+
+def fill_schedule(event, start):
+    """Cycle of every fill write and the cycle after the trailer is taken."""
+    writes = {}
+    for position, track in enumerate(event.tracks):
+        writes[start + 1 + position] = track.bank
+    done = start + event.offered + 2
+    return writes, done
+
+
+def simulate(events, lanes=8, store_depth=None, queue_depth=None, relax=None):
+    """Run back-to-back events with srv_ready high; returns per-event results."""
+    relax = relax or {}
+    if queue_depth is None:
+        queue_depth = 64 if relax.get("queue_large") else 2 * lanes
+    results = []
+    fifo = collections.deque()
+    merge_out = collections.deque()
+    write_first = True
+    compare = None
+    trailer_written = None
+    fill_index = 0
+    fill_writes, fill_done = fill_schedule(events[0], 0)
+    stats = None
+    srv_trailers = []
+    words_out = []
+    cycle = 0
+    while True:
+        cycle += 1
+        if cycle > CYCLE_LIMIT:
+            raise RuntimeError("no progress after %d cycles" % CYCLE_LIMIT)
+
+        # OUTPUT FIFO PORT
+        want_write = bool(merge_out) and len(fifo) < FIFO_WORDS
+        want_read = bool(fifo)
+        if relax.get("fifo_free"):
+            do_write, do_read = want_write, want_read
+        elif want_write and want_read:
+            do_write, do_read = write_first, not write_first
+            write_first = not write_first
+        else:
+            do_write, do_read = want_write, want_read
+        if do_read:
+            value, is_trailer = fifo.popleft()
+            words_out.append(value)
+            if is_trailer:
+                srv_trailers.append(cycle + READ_TO_SRV)
+        if do_write:
+            value, is_trailer = merge_out.popleft()
+            fifo.append((value, is_trailer))
+            if is_trailer:
+                trailer_written = cycle
+
+        # SWAP
+        fill_complete = fill_index < len(events) and cycle >= fill_done
+        compare_complete = compare is None or (compare.finished and trailer_written is not None)
+        if fill_complete and compare_complete:
+            if compare is not None:
+                stats["end"] = trailer_written
+                results.append(stats)
+            compare_index = fill_index
+            stats = {"bank": [0] * BANKS, "reads": 0, "loads": 0, "multicast": 0,
+                     "cancelled": 0, "start": cycle + 1}
+            compare = Compare(events[compare_index], lanes, store_depth, queue_depth, relax, stats)
+            stats["compare"] = compare
+            merge_out.append((events[compare_index].header, False))
+            trailer_written = None
+            fill_index += 1
+            if fill_index < len(events):
+                fill_writes, fill_done = fill_schedule(events[fill_index], cycle + 1)
+            else:
+                fill_writes, fill_done = {}, None
+            continue
+
+        # FILL AND COMPARE
+        fill_banks = set()
+        if cycle in fill_writes:
+            fill_banks.add(fill_writes[cycle])
+            if stats is not None:
+                stats["bank"][fill_writes[cycle]] += 1
+        if compare is not None and not compare.finished:
+            compare.step(cycle, fill_banks, merge_out)
+
+        if compare is not None and compare.finished and trailer_written is not None \
+                and fill_index >= len(events) and not fifo and not merge_out:
+            stats["end"] = trailer_written
+            results.append(stats)
+            break
+
+    for number, stats in enumerate(results):
+        compare = stats.pop("compare")
+        stats["busiest"] = max(stats["bank"])
+        stats["wasted"] = compare.wasted_reads()
+        stats["store"] = max(lane.store_peak for lane in compare.lanes)
+        if any(lane.store for lane in compare.lanes):
+            raise RuntimeError("provisional entries left after event %d" % number)
+        stats["survivors"] = [compare.tracks[i].arrival for i in compare.records]
+        stats["trailer_srv"] = srv_trailers[number]
+    return results, words_out
+
+
+def check_survivors(events, results, words_out):
+    """Survivors and output words of the cycle model against the reference function."""
+    expected = []
+    for event, stats in zip(events, results):
+        reference = [s.arrival for s, _, _ in dm.resolve(event)]
+        if stats["survivors"] != reference:
+            return False
+        expected += dm.event_output(event)
+    return expected == words_out
+
+
+def summary(results):
+    slots = [b["trailer_srv"] - a["trailer_srv"] for a, b in zip(results, results[1:])]
+    steady = slots[1:] or [0]
+    return {
+        "slots": slots,
+        "slot_max": max(steady),
+        "slot_min": min(steady),
+        "busiest": (min(r["busiest"] for r in results), max(r["busiest"] for r in results)),
+        "multicast": (min(r["multicast"] for r in results), max(r["multicast"] for r in results)),
+        "wasted": (min(r["wasted"] for r in results), max(r["wasted"] for r in results)),
+        "store": max(r["store"] for r in results),
+        "reads": (min(r["reads"] for r in results), max(r["reads"] for r in results)),
+    }
+
+
+def load_events(path):
+    with open(path) as handle:
+        items = dm.parse_stimulus(handle.read())
+    _, _, events = dm.run(items)
+    return events
+
+
+def span(pair):
+    return "%d" % pair[0] if pair[0] == pair[1] else "%d-%d" % pair
+
+
+def main(argv):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                       "..", "tests", "cases", "workload.stim.hex"))
+    parser.add_argument("--lanes", type=int, nargs="+", default=[8, 9, 10])
+    parser.add_argument("--store", type=int, default=None, help="provisional entries per lane")
+    parser.add_argument("--queue", type=int, default=None, help="commit queue depth, 2 x lanes if not given")
+    parser.add_argument("--per-event", action="store_true")
+    parser.add_argument("--relax", action="store_true", help="cost of each rule at the first lane count")
+    args = parser.parse_args(argv[1:])
+
+    events = load_events(args.case)
+    if not events:
+        print("no complete event in %s" % args.case, file=sys.stderr)
+        return 2
+    failed = False
+    print("lanes  slot cycles  busiest bank  multicast  wasted reads  candidate reads  store peak  survivors")
+    for lanes in args.lanes:
+        results, words_out = simulate(events, lanes, args.store, args.queue)
+        figures = summary(results)
+        same = check_survivors(events, results, words_out)
+        failed |= not same
+        slot = "%d-%d" % (figures["slot_min"], figures["slot_max"]) if len(results) > 2 else "-"
+        print("%5d  %11s  %12s  %9s  %12s  %15s  %10d  %s" % (
+            lanes, slot, span(figures["busiest"]),
+            span(figures["multicast"]), span(figures["wasted"]), span(figures["reads"]),
+            figures["store"], "match" if same else "MISMATCH"))
+        if args.per_event:
+            print("       event  slot  compare  busiest  multicast  wasted  reads  loads  cancelled  store")
+            slots = [None] + figures["slots"]
+            for number, stats in enumerate(results):
+                print("       %5d  %4s  %7d  %7d  %9d  %6d  %5d  %5d  %9d  %5d" % (
+                    number, slots[number] if slots[number] is not None else "-",
+                    stats["end"] - stats["start"] + 1, stats["busiest"], stats["multicast"],
+                    stats["wasted"], stats["reads"], stats["loads"], stats["cancelled"], stats["store"]))
+
+    if args.relax:
+        lanes = args.lanes[0]
+        base = summary(simulate(events, lanes, args.store, args.queue)[0])["slot_max"]
+        print("\n%-76s  %8s  %6s" % ("rule relaxed alone at %d lanes" % lanes, "slot max", "change"))
+        print("%-76s  %8d  %6s" % ("none", base, "-"))
+        for key, text in RELAXATIONS.items():
+            results, words_out = simulate(events, lanes, args.store, args.queue, relax={key: True})
+            worst = summary(results)["slot_max"]
+            same = check_survivors(events, results, words_out)
+            failed |= not same
+            print("%-76s  %8d  %+6d" % (text, worst, worst - base))
+
+    if failed:
+        print("survivors of the cycle model differ from the reference function", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,478 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dd_model as dm
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+WORKLOAD_PAIRS = 2300
+
+
+# WORD BUILDERS
+
+def track(quality, cidx, pidx, stubs, ident=0, fine=0):
+    """Track word with curvature and phi index in their top five bits."""
+    curvature = ((cidx & 0x1F) << 9) | (fine & 0x1FF)
+    phi = ((pidx & 0x1F) << 11) | ((fine * 37) & 0x7FF)
+    params = ((quality & 0x3F) << 58) | (curvature << 44) | (phi << 28) \
+        | (((fine * 11) & 0xFFF) << 16) | (((fine * 5) & 0x3FF) << 6) | (ident & 0x3F)
+    return (dm.TYPE_TRACK << 124) | (dm.pack_stubs(stubs) << 64) | params
+
+
+def header(payload):
+    return (dm.TYPE_HEADER << 124) | (payload & ((1 << 124) - 1))
+
+
+def trailer(payload=0):
+    return (dm.TYPE_TRAILER << 124) | (payload & ((1 << 124) - 1))
+
+
+def bad(kind, payload=0):
+    return (kind << 124) | (payload & ((1 << 124) - 1))
+
+
+def bin_index(bin_value, rng=None):
+    """An index that the reset bin map sends to the given bin."""
+    return 4 * bin_value + (rng.randrange(4) if rng else 0)
+
+
+# STIMULUS ITEMS
+
+def word(value):
+    return (dm.OP_WORD, 0, value)
+
+
+def write(addr, value):
+    return (dm.OP_WRITE, addr, value)
+
+
+def read(addr):
+    return (dm.OP_READ, addr, None)
+
+
+def idle(cycles):
+    return (dm.OP_IDLE, 0, cycles)
+
+
+def drain():
+    return (dm.OP_DRAIN, 0, 0)
+
+
+def reset(kind):
+    return (dm.OP_RESET, 0, kind)
+
+
+def unmapped(addr, value=0):
+    return (dm.OP_UNMAPPED, addr, value)
+
+
+def event(number, tracks):
+    return [word(header(number))] + [word(t) for t in tracks] + [word(trailer())]
+
+
+def counter_reads():
+    return [read(addr) for addr in dm.COUNTER_ADDRS]
+
+
+def config_reads():
+    addrs = [dm.ADDR_ID, dm.ADDR_THRESHOLD] + list(dm.ADDR_CMAP) + list(dm.ADDR_PMAP)
+    return [read(addr) for addr in addrs]
+
+
+def all_reads():
+    return config_reads() + counter_reads()
+
+
+# RANDOM EVENTS
+
+def random_stubs(rng, empty_chance=0.12):
+    stubs = [rng.randrange(0x3FF) for _ in range(dm.LAYERS)]
+    for layer in rng.sample(range(dm.LAYERS), 2):
+        if rng.random() < empty_chance:
+            stubs[layer] = dm.EMPTY
+    return stubs
+
+
+def near_copy_stubs(rng, stubs):
+    """Stubs sharing four to six present layers with the original."""
+    present = [layer for layer in range(dm.LAYERS) if stubs[layer] != dm.EMPTY]
+    shared = set(rng.sample(present, min(len(present), rng.choice((4, 5, 5, 6)))))
+    copy = []
+    for layer in range(dm.LAYERS):
+        if layer in shared:
+            copy.append(stubs[layer])
+        elif rng.random() < 0.15:
+            copy.append(dm.EMPTY)
+        else:
+            copy.append(rng.randrange(0x3FF))
+    return copy
+
+
+def weighted_index(rng):
+    """Bin index 0..31 with a mild bump in the middle of the range."""
+    while True:
+        value = int(rng.gauss(16, 16))
+        if 0 <= value < 32:
+            return value
+
+
+def random_event(rng, count, copy_share=0.25, quality_floor=0):
+    """Originals spread over the buckets plus near-copies next to them."""
+    copies = int(round(count * copy_share))
+    originals = []
+    for _ in range(count - copies):
+        originals.append({
+            "quality": rng.randrange(quality_floor, 64),
+            "cidx": weighted_index(rng),
+            "pidx": weighted_index(rng),
+            "stubs": random_stubs(rng),
+        })
+
+    # Some unrelated neighbours share one or two stubs, below the threshold.
+    for item in rng.sample(originals, len(originals) // 10):
+        other = rng.choice(originals)
+        for layer in rng.sample(range(dm.LAYERS), rng.choice((1, 2))):
+            item["stubs"][layer] = other["stubs"][layer]
+
+    made = list(originals)
+    for _ in range(copies):
+        source = rng.choice(originals)
+        made.append({
+            "quality": max(0, min(63, source["quality"] + rng.randint(-10, 3))),
+            "cidx": max(0, min(31, source["cidx"] + rng.choice((-1, 0, 0, 1)))),
+            "pidx": max(0, min(31, source["pidx"] + rng.choice((-1, 0, 0, 1)))),
+            "stubs": near_copy_stubs(rng, source["stubs"]),
+        })
+    rng.shuffle(made)
+    return [track(m["quality"], m["cidx"], m["pidx"], m["stubs"], ident, rng.randrange(1 << 12))
+            for ident, m in enumerate(made)]
+
+
+def stored_event(tracks, config=None):
+    holder = dm.Event(0, config or dm.Config())
+    for value in tracks:
+        holder.offer(value)
+    return holder
+
+
+# CASES
+
+def case_workload():
+    rng = random.Random(1002)
+    items = []
+    pairs = []
+    number = 0
+    while len(pairs) < 10:
+        tracks = random_event(rng, 192)
+        held = stored_event(tracks)
+        count = held.candidate_pairs()
+
+        # Drawn events below the pair floor or with a bucket overflow are skipped.
+        if count < WORKLOAD_PAIRS or held.bucket_overflow:
+            continue
+        pairs.append(count)
+        items += event(0xE000 + number, tracks)
+        number += 1
+    items += [drain(), read(dm.ADDR_EVENTS_OUT), read(dm.ADDR_BUCKET_DROPS)]
+    return items, pairs
+
+
+class Stubs:
+    """Stub addresses that no other track of the case uses."""
+
+    def __init__(self, start=1):
+        self.value = start
+
+    def fresh(self, count=dm.LAYERS):
+        values = list(range(self.value, self.value + count))
+        self.value += count
+        return values
+
+
+def at(quality, c, p, stubs, ident=0, fine=0):
+    """Track in bucket (c, p) under the reset bin maps."""
+    return track(quality, 4 * c, 4 * p, stubs, ident, fine)
+
+
+def padding(stubs, quality, buckets, count):
+    """Low-ranked tracks with their own stubs, to keep a reference busy."""
+    return [at(quality, c, p, stubs.fresh(), 40 + n, n)
+            for n, (c, p) in zip(range(count), buckets * count)]
+
+
+def case_mixed():
+    rng = random.Random(2024)
+    items = []
+    sizes = [37, 0, 200, 5, 150, 1, 96, 180]
+    for number, size in enumerate(sizes):
+        items += event(0x100 + number, random_event(rng, size))
+        if number % 3 == 2:
+            items.append(idle(40))
+    items += [drain(), read(dm.ADDR_EVENTS_OUT)]
+    return items
+
+
+def case_overflow():
+    rng = random.Random(7)
+    stubs = Stubs()
+    items = []
+
+    # Twenty tracks for bucket (3, 4) among forty others
+    crowded = [at(rng.randrange(64), 3, 4, stubs.fresh(), n, n) for n in range(20)]
+    others = [track(rng.randrange(64), rng.randrange(32), rng.randrange(32), stubs.fresh(), n, n)
+              for n in range(40)]
+    mixed = crowded[:10] + others[:20] + crowded[10:] + others[20:]
+    items += event(0x200, mixed)
+
+    # 270 tracks spread over every bucket, so only the event limit drops
+    spread = [at(rng.randrange(64), (n // 8) % 8, n % 8, stubs.fresh(), n, n) for n in range(270)]
+    items += event(0x201, spread)
+
+    # Both limits in one event
+    both = [at(rng.randrange(64), 5, 1, stubs.fresh(), n, n) for n in range(20)]
+    both += [at(rng.randrange(64), (n // 8) % 8, n % 8, stubs.fresh(), n, n) for n in range(250)]
+    items += event(0x202, both)
+
+    items += [drain()] + counter_reads()
+    items += [write(dm.ADDR_BUCKET_DROPS, 0), read(dm.ADDR_BUCKET_DROPS), read(dm.ADDR_EVENT_DROPS)]
+    return items
+
+
+def case_framing():
+    rng = random.Random(11)
+    items = []
+    items += [word(bad(3, 0x1)), word(track(9, 8, 8, random_stubs(rng))), word(trailer(0x55))]
+    items += event(0x300, random_event(rng, 12)[:6] + [bad(15, 0x2)] + random_event(rng, 12)[:6])
+    items += [word(bad(7))]
+    items += event(0x301, [])
+    items += [unmapped(0x008), unmapped(0x044, 0x1234), unmapped(0xFFC, 0xFFFFFFFF)]
+
+    # Header inside an event closes it
+    items += [word(header(0x302))] + [word(t) for t in random_event(rng, 10)]
+    items += [word(bad(4)), word(header(0x303))] + [word(t) for t in random_event(rng, 8)]
+    items += [word(trailer())]
+
+    # Empty event closed by a header
+    items += [word(header(0x304)), word(header(0x305))]
+    items += [word(t) for t in random_event(rng, 5)] + [word(trailer())]
+    items += [word(trailer()), word(bad(12)), word(track(30, 4, 4, random_stubs(rng)))]
+    items += event(0x306, [])
+    items += [drain()] + counter_reads()
+    items += [unmapped(0x00C), unmapped(0x800, 0xA5A5A5A5), read(dm.ADDR_ID)]
+    items += [write(dm.ADDR_FRAMING_DROPS, 1), write(dm.ADDR_BAD_WORDS, 0)]
+    items += [read(dm.ADDR_FRAMING_DROPS), read(dm.ADDR_BAD_WORDS), read(dm.ADDR_EVENTS_OUT)]
+    return items
+
+
+def threshold_pairs(stubs, quality, c, p, count):
+    """Pairs of tracks sharing exactly three stubs and pairs sharing four."""
+    made = []
+    for n in range(count):
+        base = stubs.fresh()
+        other = stubs.fresh()
+        shared = 3 if n % 2 == 0 else 4
+        copy = base[:shared] + other[shared:]
+        made.append(at(quality, c, (p + n) % 8, base, 2 * n))
+        made.append(at(quality - 1, min(c + 1, 7), (p + n) % 8, copy, 2 * n + 1))
+    return made
+
+
+def case_config():
+    rng = random.Random(13)
+    stubs = Stubs()
+    items = []
+    crafted = threshold_pairs(stubs, 40, 2, 0, 6)
+
+    # Neighbours only under a coarse phi map
+    far = stubs.fresh()
+    crafted += [at(50, 5, 1, far, 20), at(45, 5, 3, far[:4] + stubs.fresh(2), 21)]
+
+    def content(size):
+        return crafted + random_event(rng, size)
+
+    items += event(0x400, content(20))
+    items += [write(dm.ADDR_THRESHOLD, 4)]
+    items += event(0x401, content(20))
+    items += [write(dm.ADDR_PMAP[0], 0x00000000), write(dm.ADDR_PMAP[1], 0x11111111),
+              write(dm.ADDR_PMAP[2], 0x22222222), write(dm.ADDR_PMAP[3], 0x33333333)]
+    items += event(0x402, content(20))
+    items += [write(dm.ADDR_THRESHOLD, 3)]
+
+    # Writes during the fill of an event while the one before is compared
+    items += event(0x403, content(150))
+    second = content(10)
+    items += [word(header(0x404))] + [word(t) for t in second[:8]]
+    items += [write(dm.ADDR_THRESHOLD, 0xFFFFFFFC)]
+    items += [word(t) for t in second[8:]] + [word(trailer())]
+
+    # Header accepted before the write, event still waiting for the binner
+    items += [word(header(0x405)), write(dm.ADDR_CMAP[0], 0x88888888), write(dm.ADDR_PMAP[0], 0x76543210)]
+    items += [word(t) for t in content(10)] + [word(trailer())]
+    items += event(0x406, content(30))
+    items += [write(dm.ADDR_ID, 0x12345678), write(dm.ADDR_CMAP[3], 0xFFFFFFFF)]
+
+    # Duplicates under the old map, two curvature bins apart under the new one
+    pair = stubs.fresh()
+    split = [track(55, 20, 4, pair, 30), track(52, 24, 4, pair[:5] + stubs.fresh(1), 31)]
+    items += event(0x407, split + content(20))
+    items += config_reads()
+    items += [drain()] + all_reads()
+    return items
+
+
+def case_reset_clk():
+    rng = random.Random(17)
+    items = []
+    items += event(0x500, random_event(rng, 40))
+    items += [write(dm.ADDR_THRESHOLD, 5), write(dm.ADDR_CMAP[0], 0x00000000),
+              write(dm.ADDR_PMAP[1], 0x22222222)]
+    cut = random_event(rng, 40)
+    items += [word(header(0x501))] + [word(t) for t in cut[:20]]
+    items += [reset(dm.RESET_CLK), read(dm.ADDR_THRESHOLD)]
+    items += [word(t) for t in cut[20:]] + [word(trailer())]
+    items += event(0x502, random_event(rng, 30))
+    items += [write(dm.ADDR_THRESHOLD, 4), write(dm.ADDR_PMAP[0], 0x00000000)]
+    items += event(0x503, random_event(rng, 30))
+    items += [write(dm.ADDR_CMAP[2], 0x44444444), write(dm.ADDR_THRESHOLD, 2)]
+    cut = random_event(rng, 30)
+    items += [word(header(0x504))] + [word(t) for t in cut[:12]]
+    items += [reset(dm.RESET_CLK), read(dm.ADDR_THRESHOLD)]
+    items += [word(t) for t in cut[12:]] + [word(trailer())]
+    items += event(0x505, random_event(rng, 30))
+    items += [drain()] + counter_reads() + [read(dm.ADDR_THRESHOLD), read(dm.ADDR_PMAP[0])]
+    return items
+
+
+def case_reset_apb():
+    rng = random.Random(19)
+    items = []
+    items += event(0x600, random_event(rng, 30))
+    items += [write(dm.ADDR_THRESHOLD, 4), write(dm.ADDR_CMAP[0], 0x00000000),
+              write(dm.ADDR_PMAP[3], 0x77775555)]
+    tracks = random_event(rng, 40)
+    items += [word(header(0x601))] + [word(t) for t in tracks[:20]]
+    items += [reset(dm.RESET_APB), read(dm.ADDR_THRESHOLD)]
+    items += [word(t) for t in tracks[20:]] + [word(trailer())]
+    items += event(0x602, random_event(rng, 30))
+    items += [write(dm.ADDR_THRESHOLD, 2), write(dm.ADDR_PMAP[0], 0x11111111)]
+    tracks = random_event(rng, 40)
+    items += [word(header(0x603))] + [word(t) for t in tracks[:25]]
+    items += [reset(dm.RESET_APB), read(dm.ADDR_THRESHOLD)]
+    items += [word(t) for t in tracks[25:]] + [word(trailer())]
+    items += event(0x604, random_event(rng, 30))
+    items += config_reads()
+    items += [drain()] + all_reads()
+    return items
+
+
+def case_dr3_chain():
+    stubs = Stubs()
+    items = []
+    for number in range(4):
+        top = stubs.fresh(5) + [dm.EMPTY]
+        middle = top[:4] + stubs.fresh(2)
+        last = stubs.fresh(3) + middle[3:]
+        quality = (50, 40, 30) if number < 3 else (35, 35, 35)
+        chain = [at(quality[0], 2, 4, top, 1), at(quality[1], 3, 4, middle, 2),
+                 at(quality[2], 4, 4, last, 3)]
+        if number == 2:
+            chain.reverse()
+        busy = padding(stubs, 10, [(1, 3), (1, 4), (1, 5)], 14) if number else []
+        items += event(0x700 + number, chain + busy)
+    return items
+
+
+def case_dr4_fold():
+    stubs = Stubs()
+    items = []
+    for number in range(3):
+        a = stubs.fresh()
+        b = [a[0]] + stubs.fresh(4) + [dm.EMPTY]
+        x = a[:3] + b[3:5] + stubs.fresh(1)
+        y = stubs.fresh(1) + b[1:4] + stubs.fresh(2)
+        group = [at(60, 2, 2, a, 1), at(50, 3, 3, b, 2), at(45, 3, 2, x, 3), at(40, 4, 3, y, 4)]
+        if number == 2:
+            group = group[::-1]
+        busy = padding(stubs, 5, [(1, 1), (1, 2), (1, 3)], 15) if number else []
+        items += event(0x800 + number, group + busy)
+    return items
+
+
+def case_dr5_order():
+    stubs = Stubs()
+    items = []
+    layouts = [((4, 4), (2, 2), 30, 30), ((2, 2), (4, 4), 30, 30),
+               ((3, 3), (3, 3), 30, 30), ((2, 2), (4, 4), 20, 30)]
+    for number, (first, second, q_first, q_second) in enumerate(layouts):
+        survivor = stubs.fresh(2) + [dm.EMPTY] + stubs.fresh(3)
+        one = survivor[:2] + stubs.fresh(1) + survivor[3:5] + stubs.fresh(1)
+        two = survivor[:2] + stubs.fresh(1) + survivor[3:5] + stubs.fresh(1)
+        group = [at(50, 3, 3, survivor, 1), at(q_first, first[0], first[1], one, 2),
+                 at(q_second, second[0], second[1], two, 3)]
+        busy = padding(stubs, 5, [(4, 5), (5, 4), (5, 5)], 10)
+        items += event(0x900 + number, busy[:5] + group + busy[5:])
+    return items
+
+
+def case_prov_full():
+    rng = random.Random(23)
+    stubs = Stubs()
+    items = []
+    for number in range(2):
+        common = stubs.fresh(4)
+        cluster = [at(10 + rng.randrange(20), 3 + (n % 2), 3 + (n // 2) % 2,
+                      common + stubs.fresh(2), n, n) for n in range(40)]
+        high = []
+        for c in range(8):
+            for p in range(8):
+                if c in (3, 4) and p in (3, 4):
+                    continue
+                high.append(at(45 + rng.randrange(19), c, p, stubs.fresh(), 50 + c, c * 8 + p))
+                high.append(at(rng.randrange(8), c, p, stubs.fresh(), 60 + p, c * 8 + p + 1))
+        content = cluster + high
+        rng.shuffle(content)
+        items += event(0xA00 + number, content)
+    return items
+
+
+CASES = [
+    ("workload", case_workload),
+    ("mixed", case_mixed),
+    ("overflow", case_overflow),
+    ("framing", case_framing),
+    ("config", case_config),
+    ("reset_clk", case_reset_clk),
+    ("reset_apb", case_reset_apb),
+    ("dr3_chain", case_dr3_chain),
+    ("dr4_fold", case_dr4_fold),
+    ("dr5_order", case_dr5_order),
+    ("prov_full", case_prov_full),
+]
+
+
+def write_case(directory, name, items):
+    resolved, expected, events = dm.run(items)
+    with open(os.path.join(directory, name + ".stim.hex"), "w") as handle:
+        handle.write(dm.format_stimulus(resolved))
+    with open(os.path.join(directory, name + ".exp.hex"), "w") as handle:
+        handle.write(dm.format_expected(expected))
+    return resolved, expected, events
+
+
+def main(argv):
+    directory = argv[1] if len(argv) > 1 else CASE_DIR
+    os.makedirs(directory, exist_ok=True)
+    for name, builder in CASES:
+        built = builder()
+        items, pairs = built if isinstance(built, tuple) else (built, None)
+        resolved, expected, events = write_case(directory, name, items)
+        print("%-14s %5d items %6d words %3d events" % (name, len(resolved), len(expected), len(events)))
+        if pairs:
+            print("%-14s pairs per event %s" % (name, " ".join(str(p) for p in pairs)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
