@@ -325,7 +325,36 @@ changes into the design:
 - The output buffer bypasses its SRAMs when the FIFO is empty and the output stage has
   room, so a sustained workload with srv_ready high never shares the single SRAM port.
 
-With the queue at 3 x LANES and the output port not shared (``--relax`` rule
-``fifo_free``, which the bypass gives whenever srv_ready is high), the model gives
-392 to 439 cycles at 8 lanes, 372 to 404 at 9 and 355 to 391 at 10. Only 9 and 10
-lanes stay within 420 cycles, and the first synthesis chooses between them.
+These three rules are now the defaults of ``python3 model/dd_cycles.py``, which gives
+for the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - slot cycles
+     - busiest bank
+     - multicast hits
+     - wasted reads
+     - store peak
+   * - 8
+     - 390 to 439
+     - 310 to 347
+     - 211 to 298
+     - 175 to 298
+     - 8
+   * - 9
+     - 370 to 404
+     - 303 to 337
+     - 263 to 331
+     - 190 to 286
+     - 9
+   * - 10
+     - 353 to 391
+     - 295 to 330
+     - 327 to 441
+     - 196 to 317
+     - 8
+
+Only 9 and 10 lanes stay within 420 cycles, and the first synthesis chooses between
+them. The bypass in the model assumes srv_ready high, as in the workload.

@@ -21,6 +21,7 @@ RELAXATIONS = {
     "select_fast": "reference selection skips losers and assigns to every free lane in one cycle",
     "commit_fast": "commit takes every provisional loser in one cycle",
     "fifo_free": "output FIFO reads and writes never share a port",
+    "bypass_off": "no SRAM bypass in the output buffer",
     "multicast_off": "no multicast",
     "queue_large": "commit queue of 64 references",
     "bank_most": "lane takes the free bank that holds most of its pending reads",
@@ -324,7 +325,7 @@ def simulate(events, lanes=8, store_depth=None, queue_depth=None, relax=None):
     """Run back-to-back events with srv_ready high; returns per-event results."""
     relax = relax or {}
     if queue_depth is None:
-        queue_depth = 64 if relax.get("queue_large") else 2 * lanes
+        queue_depth = 64 if relax.get("queue_large") else 3 * lanes
     results = []
     fifo = collections.deque()
     merge_out = collections.deque()
@@ -341,6 +342,15 @@ def simulate(events, lanes=8, store_depth=None, queue_depth=None, relax=None):
         cycle += 1
         if cycle > CYCLE_LIMIT:
             raise RuntimeError("no progress after %d cycles" % CYCLE_LIMIT)
+
+        # OUTPUT BYPASS
+        # srv_ready is high here, so the output stage always has room
+        if not fifo and merge_out and not relax.get("bypass_off"):
+            value, is_trailer = merge_out.popleft()
+            words_out.append(value)
+            if is_trailer:
+                srv_trailers.append(cycle + READ_TO_SRV)
+                trailer_written = cycle
 
         # OUTPUT FIFO PORT
         want_write = bool(merge_out) and len(fifo) < FIFO_WORDS
@@ -453,8 +463,8 @@ def main(argv):
     parser.add_argument("--case", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases", "workload.stim.hex"))
     parser.add_argument("--lanes", type=int, nargs="+", default=[8, 9, 10])
-    parser.add_argument("--store", type=int, default=None, help="provisional entries per lane")
-    parser.add_argument("--queue", type=int, default=None, help="commit queue depth, 2 x lanes if not given")
+    parser.add_argument("--store", type=int, default=12, help="provisional entries per lane")
+    parser.add_argument("--queue", type=int, default=None, help="commit queue depth, 3 x lanes if not given")
     parser.add_argument("--per-event", action="store_true")
     parser.add_argument("--relax", action="store_true", help="cost of each rule at the first lane count")
     args = parser.parse_args(argv[1:])
