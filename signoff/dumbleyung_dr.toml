@@ -1,0 +1,54 @@
+include = "signoff/dumbleyung_dr.limits.toml"
+design = "design.json"
+patience = 4
+
+# The specification plans about 50,000 cells; the locked setting is twice that,
+# so the size bar is brought back to 1.5 x 50,000.
+[limits]
+size_ratio = 0.75
+
+[files]
+synth = "build/dumbleyung_dr/synth.v"
+odb = "build/dumbleyung_dr/final.odb"
+gds = "build/dumbleyung_dr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/dumbleyung_dr/dumbleyung_dr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/dumbleyung_dr/dumbleyung_dr.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb.ack"]
+reason = "four-phase request and acknowledge of every APB access between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_index", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "held from the setup phase while req is high and read in clk only in the serve cycle that the synchronised req starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_rdata", "u_apb.hold_error"]
+reason = "loaded in the serve cycle and stable while ack is high, sampled in pclk after the synchronised ack"
