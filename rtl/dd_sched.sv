@@ -1,0 +1,788 @@
+// Reference selection, candidate sets and the bank grant loop of the compare half.
+module dd_sched #(
+  parameter int LANES = 8,
+  parameter int QUEUE = 16,
+  parameter int TAG_BITS = 4,
+  parameter int LANE_BITS = 3
+) (
+  input  logic                           clk,
+  input  logic                           rst_int_n,
+
+  input  logic                           swap,
+  input  logic                           fill_half,
+  input  logic [319:0]                   fill_counts,
+  input  logic [319:0]                   compare_counts,
+  input  logic                           fill_valid,
+  input  logic [2:0]                     fill_bank,
+
+  input  logic                           walk_valid,
+  input  logic [9:0]                     walk_slot,
+  output logic                           walk_pop,
+
+  input  logic [TAG_BITS-1:0]            free_tag,
+  input  logic                           queue_full,
+  input  logic                           head_valid,
+  input  logic [TAG_BITS-1:0]            head_tag,
+  output logic                           assign_valid,
+  output logic [TAG_BITS-1:0]            assign_tag,
+  output logic [LANE_BITS-1:0]           assign_lane,
+  output logic [9:0]                     assign_slot,
+  output logic [QUEUE-1:0]               in_lane,
+  output logic                           schedule_idle,
+
+  input  logic                           loser_valid,
+  input  logic [9:0]                     loser_slot,
+  input  logic                           cancel_valid,
+  input  logic [TAG_BITS-1:0]            cancel_tag,
+
+  input  logic [LANES-1:0]               room_one,
+  input  logic [LANES-1:0]               room_two,
+  input  logic [LANES-1:0][1:0]          record_busy,
+
+  output logic [7:0]                     read_valid,
+  output logic [7:0][7:0]                read_addr,
+
+  output logic [LANES-1:0]               deliver_valid,
+  output logic [LANES-1:0]               deliver_load,
+  output logic [LANES-1:0]               deliver_register,
+  output logic [LANES-1:0][9:0]          deliver_slot,
+  output logic [LANES-1:0][TAG_BITS-1:0] deliver_tag,
+  output logic [LANES-1:0]               deliver_reserved,
+  output logic [LANES-1:0][2:0]          deliver_bank
+);
+
+  // Pending candidates of a reference are kept in bank order. Bit 8g+b is
+  // the position in bank b of group g = 2n+h, where n = 3(dc+1)+(dp+1)
+  // numbers the neighbour bucket and h is position bit 3.
+  localparam int GROUPS = 18;
+  localparam int PENDING = 8 * GROUPS;
+  localparam int REGS = 2 * LANES;
+
+  // COMPARE HALF
+  logic compare_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      compare_half <= 1'b1;
+    end else if (swap) begin
+      compare_half <= fill_half;
+    end
+  end
+
+  // OLDEST REFERENCE
+  // A registered copy of the oldest tag keeps the merger's queue logic out of
+  // the grant loop. A lane that has just become the oldest is treated as a
+  // younger one for a cycle, which only reserves an entry it does not need.
+  logic                oldest_valid;
+  logic [TAG_BITS-1:0] oldest_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      oldest_valid <= 1'b0;
+    end else begin
+      oldest_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_tag <= head_tag;
+  end
+
+  // REFERENCE REGISTERS
+  logic [REGS-1:0]          ref_valid;
+  logic [REGS-1:0]          ref_loaded;
+  logic [TAG_BITS-1:0]      ref_tag [REGS];
+  logic [9:0]               ref_slot [REGS];
+  logic [2:0]               ref_bank [REGS];
+  logic [PENDING-1:0]       ref_pending [REGS];
+  logic [REGS-1:0]          ref_older [REGS];   // ref_older[x][y]: register x was assigned before y
+  logic [LANES-1:0]         active;             // which register of the lane is active
+
+  // CLEARS FROM THE COMMIT STAGE
+  // The loser and cancel broadcasts are registered in the merger and act one
+  // cycle after the commit, on both registers of every lane.
+  logic [2:0]         loser_bank;
+  logic [15:0]        loser_column;     // half and bank of the loser, one-hot
+  logic [REGS-1:0]    cancelled;
+  logic [PENDING-1:0] loser_clear [REGS];
+
+  assign loser_bank = loser_slot[9:7] + 3'(3 * loser_slot[6:4]) + loser_slot[2:0];
+
+  for (genvar i = 0; i < 16; i++) begin : g_loser_column
+    assign loser_column[i] = loser_valid & (loser_slot[3] == 1'(i / 8)) & (loser_bank == 3'(i % 8));
+  end
+
+  for (genvar x = 0; x < REGS; x++) begin : g_clear
+    logic [2:0] base_c;
+    logic [2:0] base_p;
+    logic [3:0] dc;
+    logic [3:0] dp;
+    logic [PENDING-1:0] clear;
+
+    assign base_c = ref_slot[x][9:7];
+    assign base_p = ref_slot[x][6:4];
+    assign dc = {1'b0, loser_slot[9:7]} - {1'b0, base_c} + 4'd1;
+    assign dp = {1'b0, loser_slot[6:4]} - {1'b0, base_p} + 4'd1;
+
+    for (genvar n = 0; n < 9; n++) begin : g_neighbour
+      logic near;
+      assign near = (dc == 4'(n / 3)) & (dp == 4'(n % 3));
+      assign clear[16 * n +: 16] = near ? loser_column : '0;
+    end
+
+    assign loser_clear[x] = clear;
+
+    assign cancelled[x] = cancel_valid & ref_valid[x] & (ref_tag[x] == cancel_tag);
+  end
+
+  // LANE VIEW
+  logic [LANES-1:0]          act_valid;
+  logic [LANES-1:0]          act_loaded;
+  logic [LANES-1:0]          act_oldest;
+  logic [LANES-1:0]          load_wanted;
+  logic [LANES-1:0]          load_register;
+  logic [LANES-1:0][2:0]     load_bank;
+  logic [LANES-1:0]          may_receive;
+  logic [LANES-1:0][7:0]     request;
+  logic [PENDING-1:0]        act_pending [LANES];
+  logic [LANES-1:0]          granted_before;    // own grant registered last cycle
+  logic [LANES-1:0]          reserved_before;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_view
+    logic       act;
+    logic       nxt;
+    logic       act_load;
+    logic       nxt_load;
+    logic [7:0] candidate_banks;
+    logic [7:0] banks;
+
+    assign act = active[l];
+    assign nxt = ~active[l];
+    assign act_valid[l] = ref_valid[2 * l + int'(act)];
+    assign act_loaded[l] = ref_loaded[2 * l + int'(act)];
+    assign act_pending[l] = ref_pending[2 * l + int'(act)];
+    assign act_oldest[l] = oldest_valid & (ref_tag[2 * l + int'(act)] == oldest_tag);
+
+    // Reference load of the active register first, else of the next one.
+    assign act_load = act_valid[l] & ~act_loaded[l];
+    assign nxt_load = ref_valid[2 * l + int'(nxt)] & ~ref_loaded[2 * l + int'(nxt)];
+    assign load_wanted[l] = act_load | nxt_load;
+    assign load_register[l] = act_load ? act : nxt;
+    assign load_bank[l] = ref_bank[2 * l + int'(load_register[l])];
+
+    assign may_receive[l] = act_oldest[l] | (reserved_before[l] ? room_two[l] : room_one[l]);
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      logic [GROUPS-1:0] column;
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign column[g] = act_pending[l][8 * g + b];
+      end
+      assign candidate_banks[b] = |column;
+    end
+
+    // A load whose register still holds an uncollected record waits. A
+    // register that is cancelled in this cycle asks for nothing, because its
+    // tag may be given to a new reference in the next one.
+
+    always_comb begin
+      banks = '0;
+      if (load_wanted[l]) begin
+        if (!record_busy[l][load_register[l]] && !cancelled[2 * l + int'(load_register[l])]) begin
+          banks[load_bank[l]] = 1'b1;
+        end
+      end else if (act_valid[l] && act_loaded[l] && may_receive[l] && !cancelled[2 * l + int'(act)]) begin
+        banks = candidate_banks;
+      end
+    end
+
+    assign request[l] = banks;
+  end
+
+  // FIRST PENDING POSITION PER LANE AND BANK
+  logic [GROUPS-1:0] first [LANES][8];
+  logic [6:0]        candidate_addr [LANES][8];   // bucket and upper half
+
+  for (genvar l = 0; l < LANES; l++) begin : g_first
+    logic [2:0] base_c;
+    logic [2:0] base_p;
+
+    assign base_c = ref_slot[2 * l + int'(active[l])][9:7];
+    assign base_p = ref_slot[2 * l + int'(active[l])][6:4];
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      logic [GROUPS-1:0] column;
+      logic [6:0]        addr;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign column[g] = act_pending[l][8 * g + b];
+      end
+
+      dd_first_one #(.WIDTH(GROUPS)) u_first (
+        .bits  (column),
+        .first (first[l][b])
+      );
+
+      always_comb begin
+        addr = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (first[l][b][g]) begin
+            addr = addr | {base_c + 3'(g / 6) - 3'd1, base_p + 3'((g / 2) % 3) - 3'd1, 1'(g % 2)};
+          end
+        end
+      end
+
+      assign candidate_addr[l][b] = addr;
+    end
+  end
+
+  // AGE ORDER
+  // Rows of the grant array are lanes sorted by the age of their active
+  // reference. The order is computed from this cycle's registers and used in
+  // the next cycle, so a lane that has just moved to its next reference keeps
+  // the place of the old one for a cycle. That keeps the sort out of the loop.
+  logic [LANES-1:0] row_lane [LANES];   // row_lane[k][l]: lane l sits in row k
+
+  for (genvar i = 0; i < LANES; i++) begin : g_order
+    logic [LANES-1:0]           ahead;
+    logic [$clog2(LANES+1)-1:0] place;
+    logic [LANES-1:0]           row;
+
+    for (genvar j = 0; j < LANES; j++) begin : g_pair
+      if (i == j) begin : g_self
+        assign ahead[j] = 1'b0;
+      end else begin : g_other
+        logic older_pair;
+        assign older_pair = ref_older[2 * j + int'(active[j])][2 * i + int'(active[i])];
+        assign ahead[j] = act_valid[j] & (~act_valid[i] | older_pair)
+                        | (~act_valid[j] & ~act_valid[i] & (j < i));
+      end
+    end
+
+    always_comb begin
+      place = '0;
+      for (int j = 0; j < LANES; j++) begin
+        place = place + ($clog2(LANES+1))'(ahead[j]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < LANES; k++) begin
+        row[k] <= (int'(place) == k);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_row_lane
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+      assign row_lane[k][i] = g_order[i].row[k];
+    end
+  end
+
+  // GRANT ARRAY
+  // Wavefront over rows (age) and banks: each cell grants when its row has
+  // not taken a lower bank and its bank is not taken by an older row.
+  logic [7:0] row_request [LANES];
+  logic [7:0] row_grant [LANES];
+  logic [7:0] fill_free;
+  logic [LANES-1:0][7:0] grant;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_rows
+    for (genvar b = 0; b < 8; b++) begin : g_row_request
+      logic [LANES-1:0] lanes_here;
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign lanes_here[l] = row_lane[k][l] & request[l][b];
+      end
+      assign row_request[k][b] = |lanes_here;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_fill_block
+    assign fill_free[b] = ~(fill_valid & (fill_bank == 3'(b)));
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_wave_row
+    for (genvar b = 0; b < 8; b++) begin : g_wave_cell
+      logic row_in;
+      logic bank_in;
+      logic take;
+
+      if (b == 0) begin : g_row_start
+        assign row_in = 1'b1;
+      end else begin : g_row_chain
+        assign row_in = g_wave_row[k].g_wave_cell[b - 1].g_row_out.row_out;
+      end
+
+      if (k == 0) begin : g_bank_start
+        assign bank_in = fill_free[b];
+      end else begin : g_bank_chain
+        assign bank_in = g_wave_row[k - 1].g_wave_cell[b].g_bank_out.bank_out;
+      end
+
+      assign take = row_request[k][b] & row_in & bank_in;
+      assign row_grant[k][b] = take;
+
+      if (b < 7) begin : g_row_out
+        logic row_out;
+        assign row_out = row_in & ~take;
+      end
+
+      if (k < LANES - 1) begin : g_bank_out
+        logic bank_out;
+        assign bank_out = bank_in & ~take;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_unsort
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      logic [LANES-1:0] rows_here;
+      for (genvar k = 0; k < LANES; k++) begin : g_row
+        assign rows_here[k] = row_lane[k][l] & row_grant[k][b];
+      end
+      assign grant[l][b] = |rows_here;
+    end
+  end
+
+  // REGISTERED GRANT
+  logic [7:0]                read_load;
+  logic [7:0][LANES-1:0]     read_row;
+  logic [7:0][9:0]           read_slot;
+  logic [LANES-1:0]          granted;
+  logic [LANES-1:0][2:0]     grant_bank;
+  logic [LANES-1:0]          granted_load;
+  logic [LANES-1:0]          granted_register;
+  logic [LANES-1:0][9:0]     granted_slot;
+  logic [LANES-1:0][TAG_BITS-1:0] granted_tag;
+  logic [LANES-1:0]          granted_reserved;
+  logic [LANES-1:0][2:0]     granted_bank;
+  logic [7:0]                bank_taken;
+  logic [7:0][7:0]           bank_addr;
+  logic [7:0]                bank_load;
+
+  logic [LANES-1:0] grant_register;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_granted
+    logic [2:0] code;
+
+    assign granted[l] = |grant[l];
+    assign grant_register[l] = load_wanted[l] ? load_register[l] : active[l];
+
+    always_comb begin
+      code = '0;
+      for (int b = 0; b < 8; b++) begin
+        code = code | (grant[l][b] ? 3'(b) : 3'd0);
+      end
+    end
+
+    assign grant_bank[l] = code;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_taken[b] = 1'b0;
+      bank_addr[b] = '0;
+      bank_load[b] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[l][b]) begin
+          bank_taken[b] = 1'b1;
+          bank_load[b] = load_wanted[l];
+          if (load_wanted[l]) begin
+            bank_addr[b] = bank_addr[b] | {compare_half, ref_slot[2 * l + int'(load_register[l])][9:3]};
+          end else begin
+            bank_addr[b] = bank_addr[b] | {compare_half, candidate_addr[l][b]};
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      read_valid     <= '0;
+      granted_before <= '0;
+      reserved_before <= '0;
+    end else begin
+      read_valid     <= bank_taken;
+      granted_before <= granted;
+      for (int l = 0; l < LANES; l++) begin
+        reserved_before[l] <= granted[l] & ~load_wanted[l] & ~act_oldest[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= bank_addr;
+    read_load <= bank_load;
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < LANES; k++) begin
+        read_row[b][k] <= row_grant[k][b];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      granted_bank[l]     <= grant_bank[l];
+      granted_load[l]     <= load_wanted[l];
+      granted_register[l] <= grant_register[l];
+      granted_tag[l]      <= ref_tag[2 * l + int'(grant_register[l])];
+      granted_reserved[l] <= ~load_wanted[l] & ~act_oldest[l];
+    end
+  end
+
+  // Slot of each read, from its address and bank.
+  for (genvar b = 0; b < 8; b++) begin : g_read_slot
+    logic [2:0] offset;
+    assign offset = 3'(b) - read_addr[b][6:4] - 3'(3 * read_addr[b][3:1]);
+    assign read_slot[b] = {read_addr[b][6:1], read_addr[b][0], offset};
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_granted_slot
+    assign granted_slot[l] = read_slot[granted_bank[l]];
+  end
+
+  // MULTICAST
+  // The reads registered last cycle are offered to every lane that had no
+  // grant then, in the age order of the lanes that own them. A lane whose own
+  // grant in this cycle is the same position reads it itself instead.
+  logic [LANES-1:0]             cast;
+  logic [LANES-1:0]             cast_valid;
+  logic [LANES-1:0][2:0]        cast_bank;
+  logic [PENDING-1:0]           cast_clear [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_cast
+    logic [2:0]         base_c;
+    logic [2:0]         base_p;
+    logic [7:0]         hit;
+    logic [LANES-1:0]   hit_row;
+    logic [LANES-1:0]   first_row;
+    logic [7:0]         choice;
+    logic [7:0]         conflict;
+    logic               eligible;
+    logic [2:0]         code;
+    logic [PENDING-1:0] clear;
+
+    assign base_c = ref_slot[2 * l + int'(active[l])][9:7];
+    assign base_p = ref_slot[2 * l + int'(active[l])][6:4];
+    assign eligible = ~granted_before[l] & act_valid[l] & act_loaded[l]
+                    & (act_oldest[l] | room_two[l]);
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      logic [3:0]        dc;
+      logic [3:0]        dp;
+      logic [GROUPS-1:0] hit_group;
+      logic [GROUPS-1:0] pending_here;
+      logic              offered;
+
+      assign dc = {1'b0, read_addr[b][6:4]} - {1'b0, base_c} + 4'd1;
+      assign dp = {1'b0, read_addr[b][3:1]} - {1'b0, base_p} + 4'd1;
+      assign offered = read_valid[b] & ~read_load[b];
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_hit
+        assign hit_group[g] = offered & (dc == 4'(g / 6)) & (dp == 4'((g / 2) % 3))
+                            & (read_addr[b][0] == 1'(g % 2));
+      end
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_pending
+        assign pending_here[g] = act_pending[l][8 * g + b];
+      end
+
+      assign hit[b] = eligible & |(hit_group & pending_here);
+      assign conflict[b] = |(hit_group & first[l][b]);
+    end
+
+    for (genvar k = 0; k < LANES; k++) begin : g_row
+      logic [7:0] banks_of_row;
+      for (genvar b = 0; b < 8; b++) begin : g_bank
+        assign banks_of_row[b] = hit[b] & read_row[b][k];
+      end
+      assign hit_row[k] = |banks_of_row;
+    end
+
+    dd_first_one #(.WIDTH(LANES)) u_first_row (
+      .bits  (hit_row),
+      .first (first_row)
+    );
+
+    for (genvar b = 0; b < 8; b++) begin : g_choice
+      assign choice[b] = hit[b] & |(read_row[b] & first_row);
+    end
+
+    assign cast[l] = |choice;
+    assign cast_valid[l] = cast[l] & ~(~load_wanted[l] & |(choice & grant[l] & conflict));
+
+    always_comb begin
+      code = '0;
+      for (int b = 0; b < 8; b++) begin
+        code = code | (choice[b] ? 3'(b) : 3'd0);
+      end
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_clear_bank
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign clear[8 * g + b] = choice[b] & g_bank[b].hit_group[g];
+      end
+    end
+
+    assign cast_bank[l] = code;
+    assign cast_clear[l] = clear;
+  end
+
+  // DELIVERY TO THE LANES
+  for (genvar l = 0; l < LANES; l++) begin : g_deliver
+    assign deliver_valid[l] = granted_before[l] | cast_valid[l];
+    assign deliver_load[l] = granted_before[l] & granted_load[l];
+    assign deliver_register[l] = granted_before[l] ? granted_register[l] : active[l];
+    assign deliver_slot[l] = granted_before[l] ? granted_slot[l] : read_slot[cast_bank[l]];
+    assign deliver_tag[l] = granted_before[l] ? granted_tag[l] : ref_tag[2 * l + int'(active[l])];
+    assign deliver_reserved[l] = granted_before[l] ? granted_reserved[l] : ~act_oldest[l];
+    assign deliver_bank[l] = granted_before[l] ? granted_bank[l] : cast_bank[l];
+  end
+
+  // PENDING UPDATE AND RELEASE
+  logic [PENDING-1:0] pending_next [REGS];
+  logic [REGS-1:0]    loaded_next;
+  logic [REGS-1:0]    valid_next;
+  logic [LANES-1:0]   active_next;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_update
+    logic [PENDING-1:0] own_clear;
+    logic               act;
+    logic               nxt;
+    logic               released;
+
+    assign act = active[l];
+    assign nxt = ~active[l];
+
+    always_comb begin
+      own_clear = '0;
+      for (int b = 0; b < 8; b++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          own_clear[8 * g + b] = grant[l][b] & ~load_wanted[l] & first[l][b][g];
+        end
+      end
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_register
+      localparam int X = 2 * l + r;
+      logic [PENDING-1:0] lane_clear;
+
+      assign lane_clear = (act == 1'(r)) ? (own_clear | (cast_valid[l] ? cast_clear[l] : '0)) : '0;
+      assign pending_next[X] = ref_pending[X] & ~loser_clear[X] & ~lane_clear;
+      assign loaded_next[X] = ref_loaded[X] | (granted[l] & load_wanted[l] & (load_register[l] == 1'(r)));
+    end
+
+    // The active reference leaves the lane once it is loaded and has
+    // issued every candidate, or when it is cancelled. Emptiness is judged
+    // before the grant (nothing left, or one position that this cycle
+    // delivers), so a position dropped by a loser mark frees the lane a
+    // cycle later.
+    logic               pending_none;
+    logic               pending_single;
+    logic               delivered;
+
+    dd_one_hot_test #(.WIDTH(PENDING)) u_single (
+      .bits        (act_pending[l]),
+      .none        (pending_none),
+      .at_most_one (pending_single)
+    );
+
+    assign delivered = (granted[l] & ~load_wanted[l]) | cast_valid[l];
+    assign released = ref_valid[2 * l + int'(act)]
+                    & ((loaded_next[2 * l + int'(act)] & (pending_none | (pending_single & delivered)))
+                       | cancelled[2 * l + int'(act)]);
+
+    logic [1:0] kept;
+
+    for (genvar r = 0; r < 2; r++) begin : g_kept
+      assign kept[r] = ref_valid[2 * l + r] & ~cancelled[2 * l + r] & ~(released & (act == 1'(r)));
+    end
+
+    assign valid_next[2 * l +: 2] = kept;
+    assign active_next[l] = (!kept[act] && kept[nxt]) ? nxt : act;
+  end
+
+  // OPEN SLOTS
+  // A slot is open while it is stored, not yet reached as a reference and not
+  // a committed loser. The open bits give the candidate set at assignment.
+  logic [1023:0] open;
+  logic [1023:0] loser_onehot;
+  logic [1023:0] walk_onehot;
+  logic          skip;
+
+  dd_slot_decode u_loser_decode (
+    .enable (loser_valid),
+    .slot   (loser_slot),
+    .onehot (loser_onehot)
+  );
+
+  dd_slot_decode u_walk_decode (
+    .enable (walk_pop),
+    .slot   (walk_slot),
+    .onehot (walk_onehot)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      open <= '0;
+    end else if (swap) begin
+      for (int s = 0; s < 1024; s++) begin
+        open[s] <= 5'(s % 16) < fill_counts[5 * (s / 16) +: 5];
+      end
+    end else begin
+      open <= open & ~loser_onehot & ~walk_onehot;
+    end
+  end
+
+  // REFERENCE SELECTION
+  logic [2:0]         walk_c;
+  logic [2:0]         walk_p;
+  logic [2:0]         walk_bank;
+  logic [LANES-1:0]   lane_free;
+  logic [LANES-1:0]   lane_pick;
+  logic [LANES-1:0]   target_register;
+  logic               assign_now;
+  logic [PENDING-1:0] window;
+
+  assign walk_c = walk_slot[9:7];
+  assign walk_p = walk_slot[6:4];
+  assign walk_bank = walk_c + 3'(3 * walk_p) + walk_slot[2:0];
+  assign skip = walk_valid & (~open[walk_slot] | (loser_valid & (loser_slot == walk_slot)));
+
+  for (genvar l = 0; l < LANES; l++) begin : g_free
+    assign lane_free[l] = ~(ref_valid[2 * l] & ref_valid[2 * l + 1]);
+    assign target_register[l] = ref_valid[2 * l + int'(active[l])] ? ~active[l] : active[l];
+  end
+
+  dd_first_one #(.WIDTH(LANES)) u_lane_pick (
+    .bits  (lane_free),
+    .first (lane_pick)
+  );
+
+  assign assign_now = walk_valid & ~skip & (lane_free != '0) & ~queue_full;
+  assign walk_pop = walk_valid & (skip | assign_now);
+  assign assign_valid = assign_now;
+  assign assign_tag = free_tag;
+  assign assign_slot = walk_slot;
+
+  always_comb begin
+    assign_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      assign_lane = assign_lane | (lane_pick[l] ? LANE_BITS'(l) : '0);
+    end
+  end
+
+  // CANDIDATE WINDOW
+  // Three bucket rows are picked first, then three buckets from each, then
+  // each half bucket is rotated into bank order.
+  logic [127:0] open_row [3];
+  logic [15:0]  open_bucket [9];
+  logic [8:0]   bucket_exists;
+
+  for (genvar r = 0; r < 3; r++) begin : g_window_row
+    logic [3:0] row_c;
+    assign row_c = {1'b0, walk_c} + 4'(r) - 4'd1;
+    assign open_row[r] = open[128 * int'(row_c[2:0]) +: 128];
+    for (genvar q = 0; q < 3; q++) begin : g_window_bucket
+      logic [3:0] col_p;
+      assign col_p = {1'b0, walk_p} + 4'(q) - 4'd1;
+      assign bucket_exists[3 * r + q] = ~row_c[3] & ~col_p[3];
+      assign open_bucket[3 * r + q] = open_row[r][16 * int'(col_p[2:0]) +: 16];
+    end
+  end
+
+  for (genvar n = 0; n < 9; n++) begin : g_window
+    logic [2:0]  bucket_c;
+    logic [2:0]  bucket_p;
+    logic [2:0]  base;
+    logic [15:0] bits;
+
+    assign bucket_c = walk_c + 3'(n / 3) - 3'd1;
+    assign bucket_p = walk_p + 3'(n % 3) - 3'd1;
+    assign base = bucket_c + 3'(3 * bucket_p);
+
+    if (n == 4) begin : g_own
+      assign bits = open_bucket[n] & {16{bucket_exists[n]}} & ~(16'd1 << walk_slot[3:0]);
+    end else begin : g_other
+      assign bits = open_bucket[n] & {16{bucket_exists[n]}};
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      for (genvar b = 0; b < 8; b++) begin : g_bank
+        logic [2:0] position;
+        assign position = 3'(b) - base;
+        assign window[8 * (2 * n + h) + b] = bits[8 * h + int'(position)];
+      end
+    end
+  end
+
+  // REGISTER UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_int_n || swap) begin
+      ref_valid  <= '0;
+      ref_loaded <= '0;
+      active     <= '0;
+    end else begin
+      ref_loaded <= loaded_next;
+      active     <= active_next;
+      ref_valid  <= valid_next;
+      for (int l = 0; l < LANES; l++) begin
+        if (assign_now && lane_pick[l]) begin
+          ref_valid[2 * l + int'(target_register[l])]  <= 1'b1;
+          ref_loaded[2 * l + int'(target_register[l])] <= 1'b0;
+          if (valid_next[2 * l +: 2] == 2'b00) begin
+            active[l] <= target_register[l];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < REGS; x++) begin
+      ref_pending[x] <= pending_next[x];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (assign_now && lane_pick[l]) begin
+        ref_tag[2 * l + int'(target_register[l])]     <= free_tag;
+        ref_slot[2 * l + int'(target_register[l])]    <= walk_slot;
+        ref_bank[2 * l + int'(target_register[l])]    <= walk_bank;
+        ref_pending[2 * l + int'(target_register[l])] <= window;
+        for (int y = 0; y < REGS; y++) begin
+          ref_older[y][2 * l + int'(target_register[l])] <= valid_next[y];
+          ref_older[2 * l + int'(target_register[l])][y] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // STATUS TO THE MERGER
+  always_comb begin
+    in_lane = '0;
+    for (int x = 0; x < REGS; x++) begin
+      if (ref_valid[x]) begin
+        in_lane[ref_tag[x]] = 1'b1;
+      end
+    end
+  end
+
+  assign schedule_idle = (ref_valid == '0) & (granted_before == '0);
+
+  // CHECKS
+  for (genvar b = 0; b < 8; b++) begin : g_bank_checks
+    logic [LANES-1:0] takers;
+    logic [4:0]       stored;
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign takers[l] = grant[l][b];
+    end
+    assign stored = compare_counts[5 * int'(read_slot[b][9:4]) +: 5];
+
+    one_access_per_bank: assert property (@(posedge clk) disable iff (!rst_int_n)
+      $onehot0(takers) && !(bank_taken[b] && !fill_free[b]));
+    no_unwritten_read: assert property (@(posedge clk) disable iff (!rst_int_n)
+      read_valid[b] |-> {1'b0, read_slot[b][3:0]} < stored);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_checks
+    one_record_per_lane: assert property (@(posedge clk) disable iff (!rst_int_n)
+      !(granted_before[l] && cast[l]));
+  end
+
+endmodule
