@@ -147,11 +147,14 @@ from the plan and not from a layout. Each cycle is evaluated in this order:
    reads and provisional entries.
 #. Pending candidates with a committed loser bit are dropped. A lane whose active
    reference has issued everything is released and its next reference becomes active.
-#. The grant loop serves lanes in the age order of their oldest reference. A lane asks
-   for its pending reference load alone, else for the banks of its pending candidates,
-   and takes the lowest free bank. The bank written by the fill in that cycle is never
-   free. The granted slot is multicast to every lane without a grant whose active
-   reference has it pending.
+#. Every lane offers the bank it chose in the cycle before, and each bank that the fill
+   does not write in that cycle goes to the oldest lane offering it. A lane asks for its
+   pending reference load alone, else for the banks of its pending candidates, and an
+   offer outside these requests takes the bank and reads nothing. The offers of the
+   next cycle are chosen from the requests before the grant, as the specification's
+   grant rule gives them. The granted slots are multicast to every lane without a grant
+   whose active reference has one of them pending, in the age order of the lanes
+   that read them.
 #. Reference selection looks at one track per cycle in rank order. It skips a committed
    loser, or assigns the track to the lowest lane with a free next register while the
    commit queue has room.
@@ -325,8 +328,10 @@ changes into the design:
 - The output buffer bypasses its SRAMs when the FIFO is empty and the output stage has
   room, so a sustained workload with srv_ready high never shares the single SRAM port.
 
-These three rules are now the defaults of ``python3 model/dd_cycles.py``, which gives
-for the workload:
+These three rules are now the defaults of ``python3 model/dd_cycles.py``. The grant
+loop of the first plan, a wavefront over the lanes in age order, did not fit in one
+cycle at the slow corner, so each lane now offers one bank chosen in the cycle before
+(the grant rule of the specification). With that rule the model gives for the workload:
 
 .. list-table::
    :header-rows: 1
@@ -338,23 +343,29 @@ for the workload:
      - wasted reads
      - store peak
    * - 8
-     - 390 to 439
-     - 310 to 347
-     - 211 to 298
-     - 175 to 298
+     - 406 to 446
+     - 296 to 326
+     - 304 to 447
+     - 129 to 277
      - 8
    * - 9
-     - 370 to 404
-     - 303 to 337
-     - 263 to 331
-     - 190 to 286
-     - 9
+     - 383 to 423
+     - 280 to 323
+     - 440 to 570
+     - 157 to 254
+     - 8
    * - 10
-     - 353 to 391
-     - 295 to 330
-     - 327 to 441
-     - 196 to 317
+     - 359 to 399
+     - 281 to 310
+     - 506 to 667
+     - 176 to 268
      - 8
 
-Only 9 and 10 lanes stay within 420 cycles, and the first synthesis chooses between
-them. The bypass in the model assumes srv_ready high, as in the workload.
+Against the wavefront the worst slot grows by about 20 cycles at 9 lanes (404 before),
+and more reads go by multicast, because a lane whose offer loses waits for the next
+cycle instead of taking another bank. The start bank that moves with the cycle count
+spreads the offers over the banks. A start fixed per lane cost about 40 cycles more.
+The testbench measures a slot of 449 cycles on the workload at 9 lanes, against 435
+with the wavefront, so the margin to the 450-cycle slot is small. Small changes to the
+arbitration moved that figure by up to 20 cycles either way.
+The bypass in the model assumes srv_ready high, as in the workload.

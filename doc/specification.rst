@@ -250,19 +250,31 @@ exactly:
    candidate the lane is released, and the next reference becomes active in
    the following cycle. A reference without candidates still needs its
    reference load. Lanes are never held until their reference commits.
-#. **Grant loop.** In every cycle each lane requests every bank in which it has
-   a pending read. Lanes are served in the rank order of their oldest
-   reference. Each lane takes the lowest-numbered bank among its requests that
-   is neither written by the binner nor granted to an older lane in this
-   cycle, and in that bank its first pending slot in order of bucket index,
-   then position. Pending candidates whose committed loser bit is set are
+#. **Grant loop.** A lane requests the bank of its pending reference load
+   alone, else every bank in which it has a pending read. In every cycle each
+   lane offers one bank, chosen in the cycle before from its requests of that
+   cycle. The choice is the first requested bank at or after the lane's start
+   bank, wrapping round after bank 7, and the start bank is the lane number
+   plus the cycle count, modulo 8. The choice is made twice. One is taken from
+   the requests as they are, and one as if the lane's offer of that cycle were
+   granted. The granted offer then leaves the requests unless its bank holds a
+   second pending slot of the lane, and a granted reference load is followed
+   by the lane's other load or else its candidate banks. A lane that was
+   granted in the previous cycle offers the second choice, any other lane the
+   first. Each bank that the binner does not write goes to the oldest lane
+   offering it, in the rank order of the lanes' references. The lane reads its
+   first pending slot in that bank in order of bucket index, then position. An
+   offer whose bank no longer holds a request of its lane (the slot went by
+   multicast or by a loser mark) still wins the bank, and the bank stays idle
+   for that cycle. Pending candidates whose committed loser bit is set are
    dropped without a read. Each bank gives at most one access and each lane
    receives at most one record per cycle, reference loads included.
 #. **Multicast.** A granted candidate read is also delivered to every other
    lane that has no grant of its own in that cycle, no reference load pending
    and the same slot pending as a candidate, and that may receive a read under
-   rule 7. Those lanes clear the slot from their pending set. Other lanes keep
-   it pending.
+   rule 7. A lane that has several such reads takes the one granted to the
+   oldest lane. Those lanes clear the slot from their pending set. Other
+   lanes keep it pending.
 #. **Pipeline.** The read pipeline is given in the table below. A duplicate
    decision is registered five cycles after the grant, and an assertion in the
    RTL holds the bound from read request to decision at 7 cycles.
@@ -307,7 +319,8 @@ Read pipeline
    * - Cycle
      - Stage
    * - 0
-     - Conflict check and grant, bank address registered in the scheduler.
+     - Bank choice among the offers made in the cycle before, bank address
+       registered in the scheduler.
    * - 1
      - Address wire to the bank, captured by the SRAM at the end of the cycle.
    * - 2
@@ -603,10 +616,14 @@ busiest bank, multicast hits, reads of tracks that later turn out to be losers
 and the provisional store occupancy.
 
 From read request to duplicate decision the pipeline takes 5 cycles, inside
-the required 7. The grant loop (conflict check, grant, pending mask update and
-the store check) is about 30 gate levels and must close in one cycle at the
-slow corner with the ageing derate. It stays a risk until the first
-synthesis.
+the required 7. The bank choice, the pending mask update and the release of a
+lane must close in one cycle at the slow corner with the ageing derate. The
+age-ordered wavefront of the first design did not, because it chained about
+15 cells of the grant array between the request trees and the mask update.
+The bank offers of the grant rule are chosen a cycle ahead, so the choice
+itself is a few gate levels deep. Paths through the selection of the active
+register and the reductions of its pending set are still longer than one
+cycle and remain a risk.
 
 Output FIFO port
 ~~~~~~~~~~~~~~~~

@@ -24,8 +24,8 @@ RELAXATIONS = {
     "bypass_off": "no SRAM bypass in the output buffer",
     "multicast_off": "no multicast",
     "queue_large": "commit queue of 64 references",
-    "bank_most": "lane takes the free bank that holds most of its pending reads",
-    "age_rotate": "lanes served in rotating order instead of age order",
+    "bank_most": "lane offers the bank that holds most of its pending reads",
+    "age_rotate": "banks go to lanes in rotating order instead of age order",
 }
 
 
@@ -49,6 +49,9 @@ class Lane:
         self.next = None
         self.store = 0
         self.store_peak = 0
+        self.propose_stay = None
+        self.propose_move = None
+        self.granted = False
 
 
 class Compare:
@@ -192,6 +195,51 @@ class Compare:
         reference.inflight += 1
         self.decisions[cycle + DECISION_LATENCY].append((reference, candidate, reserved))
 
+    def requested_banks(self, reference, is_load):
+        if is_load:
+            return {self.tracks[reference.index].bank}
+        return {self.tracks[c].bank for c in reference.pending}
+
+    def ordered_lanes(self, cycle):
+        """Every lane in the age order of its references, empty lanes last."""
+        if self.relax.get("age_rotate"):
+            return sorted(self.lanes, key=lambda lane: (lane.number - cycle) % len(self.lanes))
+
+        def age(lane):
+            ranks = [self.rank[r.index] for r in (lane.active, lane.next) if r is not None]
+            return (0, min(ranks)) if ranks else (1, lane.number)
+        return sorted(self.lanes, key=age)
+
+    def requests_after_grant(self, lane, requests, offer, stay):
+        request = next((r for r in requests if r[0] is lane), None)
+        if request is None:
+            return set()
+        _, reference, is_load = request
+        active = lane.active
+        if is_load:
+            following = lane.next
+            if reference is active and following is not None and following.load_pending:
+                return {self.tracks[following.index].bank}
+            if active is None or not active.pending or not self.may_receive(lane, active):
+                return set()
+            return self.requested_banks(active, False)
+        if offer is None:
+            return set(stay)
+        left = sum(1 for c in reference.pending if self.tracks[c].bank == offer)
+        return set(stay) if left >= 2 else set(stay) - {offer}
+
+    def choose(self, lane, cycle, banks, requests):
+        """First requested bank at or after the lane's rotating start."""
+        if not banks:
+            return None
+        if self.relax.get("bank_most"):
+            request = next((r for r in requests if r[0] is lane), None)
+            if request is not None and not request[2]:
+                load = collections.Counter(self.tracks[c].bank for c in request[1].pending)
+                return max(banks, key=lambda b: (load[b], -b))
+        start = (lane.number + cycle) % BANKS
+        return min(banks, key=lambda b: (b - start) % BANKS)
+
     def arbitrate(self, cycle, fill_banks):
         requests = []
         for lane in self.lanes:
@@ -205,47 +253,55 @@ class Compare:
                 self.stats["loads"] += 1
                 load = None
             active = lane.active
-            age = min((self.rank[r.index] for r in (active, lane.next) if r is not None),
-                      default=None)
             if load is not None:
-                requests.append((age, lane, load, True))
+                requests.append((lane, load, True))
             elif active is not None and active.pending and self.may_receive(lane, active):
-                requests.append((age, lane, active, False))
-        if self.relax.get("age_rotate"):
-            requests.sort(key=lambda request: (request[1].number - cycle) % len(self.lanes))
-        else:
-            requests.sort(key=lambda request: request[0])
+                requests.append((lane, active, False))
 
-        taken = set() if self.relax.get("fill_free") else set(fill_banks)
+        # BANK CHOICE
+        # Each lane offers the bank it chose in the previous cycle, and every
+        # bank goes to the oldest lane offering it. An offer that no longer
+        # matches a request of its lane wins the bank and reads nothing.
+        fill = set() if self.relax.get("fill_free") else set(fill_banks)
+        wanted = {lane.number: self.requested_banks(reference, is_load)
+                  for lane, reference, is_load in requests}
+        offers = {lane.number: lane.propose_move if lane.granted else lane.propose_stay
+                  for lane in self.lanes}
+        moves = {lane.number: self.requests_after_grant(lane, requests, offers[lane.number],
+                                                        wanted.get(lane.number, set()))
+                 for lane in self.lanes}
+        taken = set()
         granted = set()
         reads = []
-        for _, lane, reference, is_load in requests:
+        for lane in self.ordered_lanes(cycle):
+            offer = offers[lane.number]
+            if offer is None or offer in fill or offer in taken:
+                continue
+            taken.add(offer)
+            if offer not in wanted.get(lane.number, ()):
+                continue
+            _, reference, is_load = next(r for r in requests if r[0] is lane)
+            granted.add(lane.number)
+            self.stats["bank"][offer] += 1
             if is_load:
-                bank = self.tracks[reference.index].bank
-                if bank in taken:
-                    continue
-                taken.add(bank)
-                granted.add(lane.number)
                 reference.load_pending = False
-                self.stats["bank"][bank] += 1
                 self.stats["loads"] += 1
                 continue
-            banks = sorted({self.tracks[c].bank for c in reference.pending} - taken)
-            if not banks:
-                continue
-            bank = banks[0]
-            if self.relax.get("bank_most"):
-                load = collections.Counter(self.tracks[c].bank for c in reference.pending)
-                bank = max(banks, key=lambda b: (load[b], -b))
-            candidate = next(c for c in reference.pending if self.tracks[c].bank == bank)
+            candidate = next(c for c in reference.pending if self.tracks[c].bank == offer)
             reference.pending.remove(candidate)
-            taken.add(bank)
-            granted.add(lane.number)
-            self.stats["bank"][bank] += 1
             self.stats["reads"] += 1
             self.reads.append((candidate, reference.index))
             self.receive(cycle, lane, reference, candidate)
             reads.append(candidate)
+
+        # NEXT OFFERS
+        # Chosen from this cycle's requests before the grant, once as they
+        # are and once as if this cycle's offer had been granted.
+        for lane in self.lanes:
+            stay = wanted.get(lane.number, set())
+            lane.propose_stay = self.choose(lane, cycle + 1, stay, requests)
+            lane.propose_move = self.choose(lane, cycle + 1, moves[lane.number], requests)
+            lane.granted = lane.number in granted
 
         # MULTICAST
         if self.relax.get("multicast_off"):

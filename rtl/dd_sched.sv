@@ -236,16 +236,13 @@ module dd_sched #(
   end
 
   // AGE ORDER
-  // Rows of the grant array are lanes sorted by the age of their active
-  // reference. The order is computed from this cycle's registers and used in
-  // the next cycle, so a lane that has just moved to its next reference keeps
-  // the place of the old one for a cycle. That keeps the sort out of the loop.
-  logic [LANES-1:0] row_lane [LANES];   // row_lane[k][l]: lane l sits in row k
-
+  // Lane pairs are ordered by the age of their active references. The order
+  // is computed from this cycle's registers and used in the next cycle, so a
+  // lane that has just moved to its next reference keeps the place of the
+  // old one for a cycle. That keeps the comparison out of the bank choice.
   for (genvar i = 0; i < LANES; i++) begin : g_order
-    logic [LANES-1:0]           ahead;
-    logic [$clog2(LANES+1)-1:0] place;
-    logic [LANES-1:0]           row;
+    logic [LANES-1:0] ahead;
+    logic [LANES-1:0] ahead_of;   // ahead_of[j]: lane j sits ahead of this lane
 
     for (genvar j = 0; j < LANES; j++) begin : g_pair
       if (i == j) begin : g_self
@@ -258,41 +255,29 @@ module dd_sched #(
       end
     end
 
-    always_comb begin
-      place = '0;
-      for (int j = 0; j < LANES; j++) begin
-        place = place + ($clog2(LANES+1))'(ahead[j]);
-      end
-    end
-
     always_ff @(posedge clk) begin
-      for (int k = 0; k < LANES; k++) begin
-        row[k] <= (int'(place) == k);
-      end
+      ahead_of <= ahead;
     end
   end
 
-  for (genvar k = 0; k < LANES; k++) begin : g_row_lane
-    for (genvar i = 0; i < LANES; i++) begin : g_lane
-      assign row_lane[k][i] = g_order[i].row[k];
-    end
-  end
+  // BANK PROPOSALS
+  // Every lane offers one bank, chosen in the previous cycle, and each bank
+  // goes to the oldest lane offering it. The choice is made ahead so that the
+  // request trees stay out of the grant, and it is made twice, for a lane
+  // that is granted in this cycle and for one that is not.
+  logic [2:0]            turn;
+  logic [LANES-1:0][7:0] propose_stay;
+  logic [LANES-1:0][7:0] propose_move;
+  logic [LANES-1:0][7:0] proposal;
+  logic [LANES-1:0][7:0] offer;
+  logic [7:0]            fill_free;
+  logic [7:0] grant [LANES];
 
-  // GRANT ARRAY
-  // Wavefront over rows (age) and banks: each cell grants when its row has
-  // not taken a lower bank and its bank is not taken by an older row.
-  logic [7:0] row_request [LANES];
-  logic [7:0] row_grant [LANES];
-  logic [7:0] fill_free;
-  logic [LANES-1:0][7:0] grant;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_rows
-    for (genvar b = 0; b < 8; b++) begin : g_row_request
-      logic [LANES-1:0] lanes_here;
-      for (genvar l = 0; l < LANES; l++) begin : g_lane
-        assign lanes_here[l] = row_lane[k][l] & request[l][b];
-      end
-      assign row_request[k][b] = |lanes_here;
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 3'd1;
     end
   end
 
@@ -300,52 +285,105 @@ module dd_sched #(
     assign fill_free[b] = ~(fill_valid & (fill_bank == 3'(b)));
   end
 
-  for (genvar k = 0; k < LANES; k++) begin : g_wave_row
-    for (genvar b = 0; b < 8; b++) begin : g_wave_cell
-      logic row_in;
-      logic bank_in;
-      logic take;
+  for (genvar l = 0; l < LANES; l++) begin : g_propose
+    logic [2:0]  start;
+    logic [7:0]  upper;
+    logic [7:0]  two_here;
+    logic [7:0]  candidate_request;
+    logic [7:0]  stay_request;
+    logic [7:0]  move_request;
+    logic [7:0]  stay_first;
+    logic [7:0]  stay_upper;
+    logic [7:0]  move_first;
+    logic [7:0]  move_upper;
+    logic        nxt_load;
+    logic [2:0]  nxt_bank;
 
-      if (b == 0) begin : g_row_start
-        assign row_in = 1'b1;
-      end else begin : g_row_chain
-        assign row_in = g_wave_row[k].g_wave_cell[b - 1].g_row_out.row_out;
+    // Rotating start, one bank further each cycle
+    assign start = 3'(l) + turn + 3'd1;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      logic [GROUPS-1:0] column;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign column[g] = act_pending[l][8 * g + b];
       end
 
-      if (k == 0) begin : g_bank_start
-        assign bank_in = fill_free[b];
-      end else begin : g_bank_chain
-        assign bank_in = g_wave_row[k - 1].g_wave_cell[b].g_bank_out.bank_out;
-      end
+      assign two_here[b] = |(column & ~first[l][b]);
+      assign upper[b] = 3'(b) >= start;
+    end
 
-      assign take = row_request[k][b] & row_in & bank_in;
-      assign row_grant[k][b] = take;
+    // Requests after a grant of this cycle's proposal
+    assign nxt_load = g_lane_view[l].nxt_load;
+    assign nxt_bank = ref_bank[2 * l + int'(g_lane_view[l].nxt)];
+    assign candidate_request = g_lane_view[l].candidate_banks
+                             & {8{act_valid[l] & may_receive[l] & ~cancelled[2 * l + int'(active[l])]}};
+    assign stay_request = request[l];
 
-      if (b < 7) begin : g_row_out
-        logic row_out;
-        assign row_out = row_in & ~take;
-      end
-
-      if (k < LANES - 1) begin : g_bank_out
-        logic bank_out;
-        assign bank_out = bank_in & ~take;
+    always_comb begin
+      move_request = '0;
+      if (!load_wanted[l]) begin
+        move_request = request[l] & ~(proposal[l] & ~two_here);
+      end else if (g_lane_view[l].act_load && nxt_load) begin
+        move_request[nxt_bank] = 1'b1;
+      end else begin
+        move_request = candidate_request;
       end
     end
+
+    // First request at or after the start, else the first one
+    dd_first_one #(.WIDTH(8)) u_stay_upper (
+      .bits  (stay_request & upper),
+      .first (stay_upper)
+    );
+
+    dd_first_one #(.WIDTH(8)) u_stay_first (
+      .bits  (stay_request),
+      .first (stay_first)
+    );
+
+    dd_first_one #(.WIDTH(8)) u_move_upper (
+      .bits  (move_request & upper),
+      .first (move_upper)
+    );
+
+    dd_first_one #(.WIDTH(8)) u_move_first (
+      .bits  (move_request),
+      .first (move_first)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_int_n) begin
+        propose_stay[l] <= '0;
+        propose_move[l] <= '0;
+      end else begin
+        propose_stay[l] <= ((stay_request & upper) != '0) ? stay_upper : stay_first;
+        propose_move[l] <= ((move_request & upper) != '0) ? move_upper : move_first;
+      end
+    end
+
+    assign proposal[l] = granted_before[l] ? propose_move[l] : propose_stay[l];
+    assign offer[l] = proposal[l] & fill_free;
   end
 
-  for (genvar l = 0; l < LANES; l++) begin : g_unsort
+  // BANK CHOICE
+  // A proposal that no longer matches a request (its slot went by multicast
+  // or loser mark) wins nothing, and its bank stays idle for the cycle.
+  for (genvar l = 0; l < LANES; l++) begin : g_choose
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      logic [LANES-1:0] rows_here;
-      for (genvar k = 0; k < LANES; k++) begin : g_row
-        assign rows_here[k] = row_lane[k][l] & row_grant[k][b];
+      logic [LANES-1:0] older_offers;
+
+      for (genvar j = 0; j < LANES; j++) begin : g_other
+        assign older_offers[j] = offer[j][b] & g_order[l].ahead_of[j];
       end
-      assign grant[l][b] = |rows_here;
+
+      assign grant[l][b] = offer[l][b] & ~|older_offers & request[l][b];
     end
   end
 
   // REGISTERED GRANT
   logic [7:0]                read_load;
-  logic [7:0][LANES-1:0]     read_row;
+  logic [LANES-1:0] read_owner [8];
   logic [7:0][9:0]           read_slot;
   logic [LANES-1:0]          granted;
   logic [LANES-1:0][2:0]     grant_bank;
@@ -414,8 +452,8 @@ module dd_sched #(
     read_addr <= bank_addr;
     read_load <= bank_load;
     for (int b = 0; b < 8; b++) begin
-      for (int k = 0; k < LANES; k++) begin
-        read_row[b][k] <= row_grant[k][b];
+      for (int l = 0; l < LANES; l++) begin
+        read_owner[b][l] <= grant[l][b];
       end
     end
     for (int l = 0; l < LANES; l++) begin
@@ -440,19 +478,42 @@ module dd_sched #(
 
   // MULTICAST
   // The reads registered last cycle are offered to every lane that had no
-  // grant then, in the age order of the lanes that own them. A lane whose own
-  // grant in this cycle is the same position reads it itself instead.
+  // grant then, in the age order of the lanes that own them. A lane whose
+  // own grant in this cycle is the same position reads it itself instead.
   logic [LANES-1:0]             cast;
   logic [LANES-1:0]             cast_valid;
   logic [LANES-1:0][2:0]        cast_bank;
   logic [PENDING-1:0]           cast_clear [LANES];
+  logic [7:0][7:0]              read_c;      // bucket column of each read, one-hot
+  logic [7:0][7:0]              read_p;      // bucket row of each read, one-hot
+
+  // Owner order between banks: bank_ahead[b][d] when the lane that read
+  // bank d sits ahead of the lane that read bank b.
+  logic [7:0][7:0] bank_ahead;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_order
+    for (genvar d = 0; d < 8; d++) begin : g_other
+      logic [LANES-1:0] owner_behind;
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign owner_behind[l] = read_owner[b][l] & |(read_owner[d] & g_order[l].ahead_of);
+      end
+      assign bank_ahead[b][d] = |owner_behind;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_read_bucket
+    for (genvar x = 0; x < 8; x++) begin : g_value
+      assign read_c[b][x] = read_addr[b][6:4] == 3'(x);
+      assign read_p[b][x] = read_addr[b][3:1] == 3'(x);
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_cast
     logic [2:0]         base_c;
     logic [2:0]         base_p;
+    logic [2:0][7:0]    near_c;
+    logic [2:0][7:0]    near_p;
     logic [7:0]         hit;
-    logic [LANES-1:0]   hit_row;
-    logic [LANES-1:0]   first_row;
     logic [7:0]         choice;
     logic [7:0]         conflict;
     logic               eligible;
@@ -464,19 +525,30 @@ module dd_sched #(
     assign eligible = ~granted_before[l] & act_valid[l] & act_loaded[l]
                     & (act_oldest[l] | room_two[l]);
 
+    // Neighbour columns and rows of the active reference, one-hot
+    for (genvar i = 0; i < 3; i++) begin : g_near
+      for (genvar x = 0; x < 8; x++) begin : g_value
+        assign near_c[i][x] = {1'b0, base_c} + 4'(i) == 4'(x + 1);
+        assign near_p[i][x] = {1'b0, base_p} + 4'(i) == 4'(x + 1);
+      end
+    end
+
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      logic [3:0]        dc;
-      logic [3:0]        dp;
+      logic [2:0]        match_c;
+      logic [2:0]        match_p;
       logic [GROUPS-1:0] hit_group;
       logic [GROUPS-1:0] pending_here;
       logic              offered;
 
-      assign dc = {1'b0, read_addr[b][6:4]} - {1'b0, base_c} + 4'd1;
-      assign dp = {1'b0, read_addr[b][3:1]} - {1'b0, base_p} + 4'd1;
       assign offered = read_valid[b] & ~read_load[b];
 
+      for (genvar i = 0; i < 3; i++) begin : g_match
+        assign match_c[i] = |(near_c[i] & read_c[b]);
+        assign match_p[i] = |(near_p[i] & read_p[b]);
+      end
+
       for (genvar g = 0; g < GROUPS; g++) begin : g_hit
-        assign hit_group[g] = offered & (dc == 4'(g / 6)) & (dp == 4'((g / 2) % 3))
+        assign hit_group[g] = offered & match_c[g / 6] & match_p[(g / 2) % 3]
                             & (read_addr[b][0] == 1'(g % 2));
       end
 
@@ -488,24 +560,11 @@ module dd_sched #(
       assign conflict[b] = |(hit_group & first[l][b]);
     end
 
-    for (genvar k = 0; k < LANES; k++) begin : g_row
-      logic [7:0] banks_of_row;
-      for (genvar b = 0; b < 8; b++) begin : g_bank
-        assign banks_of_row[b] = hit[b] & read_row[b][k];
-      end
-      assign hit_row[k] = |banks_of_row;
-    end
-
-    dd_first_one #(.WIDTH(LANES)) u_first_row (
-      .bits  (hit_row),
-      .first (first_row)
-    );
-
     for (genvar b = 0; b < 8; b++) begin : g_choice
-      assign choice[b] = hit[b] & |(read_row[b] & first_row);
+      assign choice[b] = hit[b] & ~|(hit & bank_ahead[b]);
     end
 
-    assign cast[l] = |choice;
+    assign cast[l] = |hit;
     assign cast_valid[l] = cast[l] & ~(~load_wanted[l] & |(choice & grant[l] & conflict));
 
     always_comb begin
@@ -546,7 +605,6 @@ module dd_sched #(
     logic [PENDING-1:0] own_clear;
     logic               act;
     logic               nxt;
-    logic               released;
 
     assign act = active[l];
     assign nxt = ~active[l];
@@ -564,7 +622,9 @@ module dd_sched #(
       localparam int X = 2 * l + r;
       logic [PENDING-1:0] lane_clear;
 
-      assign lane_clear = (act == 1'(r)) ? (own_clear | (cast_valid[l] ? cast_clear[l] : '0)) : '0;
+      // A multicast dropped for the own grant clears the same position, so
+      // the clear does not wait for that check.
+      assign lane_clear = (act == 1'(r)) ? (own_clear | cast_clear[l]) : '0;
       assign pending_next[X] = ref_pending[X] & ~loser_clear[X] & ~lane_clear;
       assign loaded_next[X] = ref_loaded[X] | (granted[l] & load_wanted[l] & (load_register[l] == 1'(r)));
     end
@@ -573,10 +633,14 @@ module dd_sched #(
     // issued every candidate, or when it is cancelled. Emptiness is judged
     // before the grant (nothing left, or one position that this cycle
     // delivers), so a position dropped by a loser mark frees the lane a
-    // cycle later.
+    // cycle later. The outcome is prepared for each case of own grant and
+    // multicast, which then only select it, to keep them off the long paths.
     logic               pending_none;
     logic               pending_single;
-    logic               delivered;
+    logic               load_here;
+    logic [3:0]         released;      // indexed by {own grant, multicast}
+    logic [3:0][1:0]    kept;
+    logic [3:0]         moved;
 
     dd_one_hot_test #(.WIDTH(PENDING)) u_single (
       .bits        (act_pending[l]),
@@ -584,19 +648,30 @@ module dd_sched #(
       .at_most_one (pending_single)
     );
 
-    assign delivered = (granted[l] & ~load_wanted[l]) | cast_valid[l];
-    assign released = ref_valid[2 * l + int'(act)]
-                    & ((loaded_next[2 * l + int'(act)] & (pending_none | (pending_single & delivered)))
-                       | cancelled[2 * l + int'(act)]);
+    assign load_here = load_wanted[l] & (load_register[l] == act);
 
-    logic [1:0] kept;
+    for (genvar c = 0; c < 4; c++) begin : g_case
+      localparam bit OWN = c >= 2;
+      localparam bit CAST = c % 2 == 1;
+      logic loaded;
+      logic delivered;
 
-    for (genvar r = 0; r < 2; r++) begin : g_kept
-      assign kept[r] = ref_valid[2 * l + r] & ~cancelled[2 * l + r] & ~(released & (act == 1'(r)));
+      assign loaded = ref_loaded[2 * l + int'(act)] | (OWN & load_here);
+      assign delivered = (OWN & ~load_wanted[l]) | CAST;
+      assign released[c] = ref_valid[2 * l + int'(act)]
+                         & ((loaded & (pending_none | (pending_single & delivered)))
+                            | cancelled[2 * l + int'(act)]);
+
+      for (genvar r = 0; r < 2; r++) begin : g_kept
+        assign kept[c][r] = ref_valid[2 * l + r] & ~cancelled[2 * l + r]
+                          & ~(released[c] & (act == 1'(r)));
+      end
+
+      assign moved[c] = !kept[c][act] && kept[c][nxt];
     end
 
-    assign valid_next[2 * l +: 2] = kept;
-    assign active_next[l] = (!kept[act] && kept[nxt]) ? nxt : act;
+    assign valid_next[2 * l +: 2] = kept[{granted[l], cast_valid[l]}];
+    assign active_next[l] = moved[{granted[l], cast_valid[l]}] ? nxt : act;
   end
 
   // OPEN SLOTS

@@ -16,7 +16,7 @@ module dd_xbar #(
   // SELECT REGISTERS
   // The select of each lane is kept one-hot so that the multiplexer is a
   // single AND-OR level behind the SRAM outputs.
-  logic [LANES-1:0][7:0] select;
+  logic [7:0] select [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin

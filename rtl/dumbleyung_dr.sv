@@ -1,6 +1,6 @@
 // Duplicate-track merger of one phi sector.
 module dumbleyung_dr #(
-  parameter int LANES = 9
+  parameter int LANES = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
