@@ -1,0 +1,57 @@
+source flow/grade/asap7_eol.tcl
+source flow/lib/flow.tcl
+
+set flow(design) dumbleyung_dr
+set flow(build) [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dumbleyung_dr"}]
+set flow(sdc) flow/dumbleyung_dr/dumbleyung_dr.sdc
+file mkdir $flow(build)/reports
+
+set_thread_count 4
+
+# KIT
+set flow(flavours) {RVT LVT SLVT}
+set flow(macro_masters) {fakeram_256x64 fakeram7_128x64}
+set flow(site) asap7sc7p5t
+set flow(tap_cell) TAPCELL_ASAP7_75t_R
+set flow(lefs) [list \
+    $grade(platform)/lef/asap7_tech_1x_201209.lef \
+    $grade(platform)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $grade(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $grade(platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $grade(platform)/lef/fakeram_256x64.lef \
+    $grade(platform)/lef/fakeram7_128x64.lef]
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *DHL* *DLL*}
+
+# FLOORPLAN
+set flow(utilization) 0.50
+set flow(aspect) 1.5                ;# die width over height
+set flow(core_margin) 2.16          ;# die edge to core, eight rows
+set flow(frozen_core) {}            ;# core width and height once the RTL is frozen
+set flow(keepout) 25.0              ;# northwest monitor, square
+set flow(bank_row_x) 30.0
+set flow(bank_channel) 10.0         ;# between a bank's two SRAMs, pins facing
+set flow(bank_gap) 6.0
+set flow(fifo_gap) 2.16             ;# between the two output FIFO macros
+set flow(macro_halo) 1.08
+set flow(tap_distance) 25
+set flow(pin_layers) {M4 M5}
+
+# PLACEMENT
+set flow(place_density) 0.60
+set flow(clock_latency) 350         ;# target insertion delay, ideal clocks until the tree
+set flow(setup_margin) 0
+set flow(slvt_share) 0.32
+
+# SCAN
+set flow(scan_chains) 16
+set flow(scan_map) {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+
+import argparse
+import gzip
+import os
+import re
+import sys
+from pathlib import Path
+
+OCV = 0.05
+TYPICAL_ONLY_OCV = 0.10
+AGEING_LATE = 0.06
+MAX_TRANSITION_DATA_PS = 90
+MAX_TRANSITION_CLOCK_PS = 60
+CLOCK_TRUNK_LAYERS = ("M6", "M7")
+SUPPLY_LAYERS = ("M8", "M9")
+FLAVOURS = ("RVT", "LVT", "SLVT")
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+
+
+def fail(message):
+    sys.exit(f"grade.py: {message}")
+
+
+def read_text(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as stream:
+        return stream.read()
+
+
+def cell_libraries(lib_dir, corner, flavour):
+    found = []
+    for group in CELL_GROUPS:
+        names = sorted(lib_dir.glob(f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_*.lib*"))
+        if not names:
+            fail(f"no {group} {flavour} library at {corner} in {lib_dir}")
+        # Keep the kit's 2021/2022 release; a later patch file of one group is left out.
+        found.append(names[0])
+    return found
+
+
+def library_header(path):
+    text = read_text(path)[:20000]
+    voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", text)
+    temperature = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+)", text)
+    conditions = re.findall(r"operating_conditions\s*\(\s*\"?([A-Za-z0-9_.]+)", text)
+    time_unit = re.search(r"time_unit\s*:\s*\"([^\"]+)\"", text)
+    return {
+        "voltage": float(voltage.group(1)) if voltage else None,
+        "temperature": float(temperature.group(1)) if temperature else None,
+        "conditions": conditions,
+        "time_unit": time_unit.group(1) if time_unit else None,
+    }
+
+
+def typical_only_macros(lib_dir):
+    macros = {}
+    for path in sorted(lib_dir.glob("fake*.lib")):
+        header = library_header(path)
+        if not header["conditions"] or not all(name.startswith("tt") for name in header["conditions"]):
+            continue
+        macros[path.stem] = header
+    if not macros:
+        fail(f"no macro Liberty in {lib_dir}")
+    return macros
+
+
+def tech_layers(tech_lef):
+    layers = {}
+    current = None
+    for line in tech_lef.read_text().splitlines():
+        start = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+        if start:
+            current = start.group(1)
+            layers[current] = {}
+            continue
+        if current is None:
+            continue
+        if re.match(rf"\s*END\s+{re.escape(current)}\s*$", line):
+            current = None
+            continue
+        direction = re.match(r"\s*DIRECTION\s+(\S+)\s*;", line)
+        if direction:
+            layers[current]["direction"] = direction.group(1)
+        pitch = re.match(r"\s*PITCH\s+([0-9.]+)", line)
+        if pitch and "pitch" not in layers[current]:
+            layers[current]["pitch"] = float(pitch.group(1))
+    return layers
+
+
+def rcx_resistance(rules, layer_number):
+    text = rules.read_text()
+    block = re.search(rf"^Metal {layer_number} RESOVER 0\nDIST count \d+ width \S+\n\S+ \S+ \S+ (\S+)", text, re.M)
+    if not block:
+        fail(f"no resistance for metal {layer_number} in {rules}")
+    return float(block.group(1))
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the end-of-life grade's set-up from the installed ASAP7 kit.")
+    parser.add_argument("--platform", type=Path,
+                        default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
+    parser.add_argument("--output", type=Path, default=Path(__file__).with_name("asap7_eol.tcl"))
+    args = parser.parse_args()
+
+    platform = args.platform.resolve()
+    lib_dir = platform / "lib" / "NLDM"
+    tech_lef = platform / "lef" / "asap7_tech_1x_201209.lef"
+    rules = platform / "rcx_patterns.rules"
+    for path in (lib_dir, tech_lef, rules):
+        if not path.exists():
+            fail(f"{path} is missing")
+
+    libraries = {}
+    for corner in CORNERS:
+        for flavour in FLAVOURS:
+            paths = cell_libraries(lib_dir, corner, flavour)
+            header = library_header(paths[0])
+            if header["time_unit"] != "1ps":
+                fail(f"{paths[0].name} is not in ps, and the SDC is")
+            libraries[corner, flavour] = (paths, header)
+
+    macros = typical_only_macros(lib_dir)
+    layers = tech_layers(tech_lef)
+    for name in CLOCK_TRUNK_LAYERS + SUPPLY_LAYERS:
+        if name not in layers:
+            fail(f"{tech_lef.name} has no layer {name}")
+    trunk_directions = {layers[name]["direction"] for name in CLOCK_TRUNK_LAYERS}
+    if trunk_directions != {"HORIZONTAL", "VERTICAL"}:
+        fail("the clock trunk layers do not give both directions")
+
+    slow_late_cell = (1 + OCV) * (1 + AGEING_LATE)
+    slow_late_macro = (1 + TYPICAL_ONLY_OCV) * (1 + AGEING_LATE)
+
+    def relative(path):
+        return "$grade(platform)/" + str(path.relative_to(platform))
+
+    lines = [
+        f"# Generated by flow/grade/grade.py from the ASAP7 kit in {platform}; edit the generator, not this file.",
+        "",
+        "if {[info exists ::env(FLOW_HOME)]} {",
+        "    set grade(platform) $::env(FLOW_HOME)/platforms/asap7",
+        "} else {",
+        f"    set grade(platform) {platform}",
+        "}",
+        "",
+        "# CORNERS",
+    ]
+    for corner, role in CORNERS.items():
+        paths, header = libraries[corner, "RVT"]
+        lines.append(f"set grade(role,{corner}) {role:<8}   ;# {header['voltage']:g} V, {header['temperature']:g} C")
+    lines.append("set grade(setup_corner) SS")
+    lines.append("set grade(hold_corner) FF")
+    lines.append("")
+    lines.append("# LIBERTY")
+    for (corner, flavour), (paths, header) in libraries.items():
+        lines.append(f"set grade(libs,{corner},{flavour}) [list \\")
+        for path in paths:
+            lines.append(f"    {relative(path)} \\")
+        lines.append("]")
+    lines.append("")
+    lines.append("# MACROS WITH A TYPICAL VIEW ONLY")
+    for name, header in macros.items():
+        lines.append(f"set grade(macro_lib,{name}) {relative(lib_dir / (name + '.lib'))}"
+                     f"   ;# {header['conditions'][0]}")
+    lines.append(f"set grade(typical_only) {tcl_list(macros)}")
+    lines.append("")
+    lines.append("# DERATES")
+    lines.append(f"set grade(ocv) {OCV}")
+    lines.append(f"set grade(typical_only_ocv) {TYPICAL_ONLY_OCV}")
+    lines.append(f"set grade(ageing_late) {AGEING_LATE}")
+    lines.append("")
+    lines.append("# LIMITS")
+    lines.append(f"set grade(max_transition_data) {MAX_TRANSITION_DATA_PS}")
+    lines.append(f"set grade(max_transition_clock) {MAX_TRANSITION_CLOCK_PS}")
+    lines.append("")
+    lines.append("# LAYERS")
+    lines.append(f"set grade(clock_trunk_layers) {tcl_list(CLOCK_TRUNK_LAYERS)}")
+    for name in CLOCK_TRUNK_LAYERS:
+        lines.append(f"set grade(direction,{name}) {layers[name]['direction'].lower()}")
+    for name in SUPPLY_LAYERS:
+        number = int(name[1:])
+        lines.append(f"set grade(resistance,{name}) {rcx_resistance(rules, number):.6g}   ;# from the RC rules")
+    lines.append("")
+    lines.append("# Ageing is added to the late delays of the slow corner only, so hold at the fast corner sees fresh cells.")
+    lines.append("# Hold at the slow corner then also carries it on the capture clock, which is pessimistic.")
+    lines.append("proc grade_set_derates {role} {")
+    lines.append("    global grade")
+    lines.append("    set ageing [expr {$role eq \"slow\" ? 1 + $grade(ageing_late) : 1.0}]")
+    lines.append("    set_timing_derate -early -cell_delay [expr {1 - $grade(ocv)}]")
+    lines.append("    set_timing_derate -late -cell_delay [expr {(1 + $grade(ocv)) * $ageing}]")
+    lines.append("    set_timing_derate -early -net_delay [expr {1 - $grade(ocv)}]")
+    lines.append("    set_timing_derate -late -net_delay [expr {1 + $grade(ocv)}]")
+    lines.append("    foreach library [get_libs *] {")
+    lines.append("        if {[get_name $library] ni $grade(typical_only)} continue")
+    lines.append("        set cells [get_lib_cells [get_name $library]/*]")
+    lines.append("        set_timing_derate -early -cell_delay [expr {1 - $grade(typical_only_ocv)}] $cells")
+    lines.append("        set_timing_derate -late -cell_delay [expr {(1 + $grade(typical_only_ocv)) * $ageing}] $cells")
+    lines.append("    }")
+    lines.append("}")
+    lines.append("")
+    lines.append(f"# Late cell derate at the slow corner: {slow_late_cell:.4f}; typical-only macros: {slow_late_macro:.4f}.")
+
+    text = "\n".join(lines) + "\n"
+    args.output.write_text(text)
+    print(f"wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,92 @@
+proc flow_fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+proc flow_read_liberty {corner} {
+    global grade flow
+    suppress_message STA 1212
+    foreach flavour $flow(flavours) {
+        foreach file $grade(libs,$corner,$flavour) { read_liberty $file }
+    }
+    foreach master $flow(macro_masters) { read_liberty $grade(macro_lib,$master) }
+}
+
+proc flow_set_rc {} {
+    global grade
+    source $grade(platform)/setRC.tcl
+    foreach layer {M8 M9} { set_layer_rc -layer $layer -resistance $grade(resistance,$layer) }
+}
+
+# Every STA warning while the SDC is read stops the run, so a query that matches nothing can never pass unseen.
+proc flow_read_sdc {sdc mode role} {
+    set ::flow_mode $mode
+    set ::flow_role $role
+    rename ::sta::sta_warn ::flow_sta_warn
+    proc ::sta::sta_warn {id message} {
+        ::flow_sta_warn $id $message
+        flow_fail "the SDC raised STA-$id: $message"
+    }
+    set failed [catch {read_sdc $sdc} result]
+    rename ::sta::sta_warn {}
+    rename ::flow_sta_warn ::sta::sta_warn
+    if {$failed} { flow_fail "read_sdc $sdc: $result" }
+}
+
+proc flow_check_constraints {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set text [sta::redirect_string_end]
+    puts $text
+    if {[regexp {[1-9][0-9]* unconstrained endpoint} $text] || [regexp -nocase {unclocked register|combinational loop|multiple clocks} $text]} {
+        flow_fail "check_setup is not clean"
+    }
+}
+
+proc flow_check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $open]} {
+        flow_fail "[llength $open] supply pins are unconnected, first [lrange $open 0 4]"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} result]} { flow_fail "check_power_grid $net: $result" }
+    }
+}
+
+proc flow_check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { flow_fail "macro $name is not fixed" }
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign $corners x1 y1 x2 y2
+        if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+            flow_fail "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { flow_fail "macro $name is off the manufacturing grid" }
+        foreach other $boxes {
+            lassign $other other_name a1 b1 a2 b2
+            if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} { flow_fail "macro $name overlaps $other_name" }
+        }
+        lappend boxes [list $name {*}$corners]
+    }
+    if {![llength $boxes]} { flow_fail "the design holds no macro" }
+}
+
+proc flow_save {stage} {
+    global flow
+    write_db $flow(build)/$stage.odb
+    puts "saved $flow(build)/$stage.odb"
+}

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something. The
+records beside this table give the cause and the fix. Times are at the slow corner
+(SS, 0.63 V, 100 C) with the end-of-life derate unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r01 first synthesis
+     - LANES 8, commit queue 2 x LANES
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 194,971
+     - 24,638
+   * - r02 clock gates inferred
+     - as r01
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 138,960
+     - 19,899
+   * - r03 sizing at 9 lanes
+     - LANES 9, queue 3 x LANES
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 153,527
+     - 22,144
