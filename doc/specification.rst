@@ -14,11 +14,12 @@ The block is one flat level, ``dumbleyung_dr``, on ASAP7. It runs at
 life at the slow corner. An event of 192 tracks and 2,300 candidate pairs must
 finish within its slot of 450 cycles (18 bunch crossings).
 
-The number of compare lanes is the parameter ``LANES``. It is 8 until the
-first synthesis and may be 8, 9 or 10. We then choose the value that comes
-nearest 50,000 standard cells among those whose modelled slot time is at most
-420 cycles, which leaves 30 cycles of the slot for what the model does not
-see.
+The number of compare lanes is the parameter ``LANES``, which may be 8, 9 or
+10. We choose the value that comes nearest 50,000 standard cells among those
+whose modelled slot time is at most 420 cycles, which leaves 30 cycles of the
+slot for what the model does not see. With the grant rule of the scheduler
+below, only 10 lanes model within 420 cycles (359 to 399), so ``LANES`` is 10.
+The sizing run record gives the counts.
 
 Ports, registers, word layouts and the behaviour at each reset edge are
 specified in the interface description.
@@ -456,8 +457,11 @@ four-state simulation checks that no control output is unknown after reset.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with its wide side east-west, about
-255 x 170 um, fixed at RTL freeze from the first synthesis. The layout
+The outline is a 3:2 rectangle with its wide side east-west. It is sized from
+the synthesised cell area at 50% utilization and will be fixed at RTL freeze.
+The estimate below gave about 255 x 170 um. The trial netlist at 10 lanes
+(run r04) has 27,405 um2 of cells with scan flops, which gives a die of
+349.1 x 232.7 um. The layout
 follows the data flow from the track pins in the west through the bucket
 store and lanes to the survivor pins in the east.
 

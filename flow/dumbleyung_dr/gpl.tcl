@@ -21,6 +21,10 @@ global_placement -density $flow(place_density) -pad_left 1 -pad_right 1
 source flow/dumbleyung_dr/scan.tcl
 flow_check_constraints
 
+# LEGAL PLACEMENT
+# The supply check reads rail overlaps, which only a legal placement has.
+detailed_placement
+
 global_connect
 flow_check_macros
 flow_check_supplies
