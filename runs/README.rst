@@ -48,3 +48,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - none
      - 153,527
      - 22,144
+   * - r04 trial netlist
+     - LANES 10, registered lane offers (0641f86)
+     - global placement, legalised
+     - -4,536
+     - -61,583
+     - not timed
+     - not routed
+     - not routed
+     - 170,994
+     - 24,700

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import os
+import subprocess
+import sys
+import tempfile
+
+import klayout.db as db
+import klayout.lay as lay
+
+COLORS = {
+    "die": 0x000000, "core": 0x888888, "macro": 0x3060c0, "macro_pins": 0xe08000, "macro_clock": 0xff0000,
+    "blockage": 0x20a020, "pin_trk": 0xc000c0, "pin_srv": 0x00a0a0, "pin_apb": 0x806000, "pin_clk": 0xff0000,
+    "cell": 0xbbbbbb, "scan": 0x404040,
+}
+SOLID = {"macro_pins", "macro_clock", "pin_trk", "pin_srv", "pin_apb", "pin_clk", "cell", "scan"}
+HATCHED = {"macro", "blockage"}
+
+
+def pin_kind(name):
+    if name.startswith("trk"):
+        return "pin_trk"
+    if name.startswith("srv"):
+        return "pin_srv"
+    if name in ("clk", "rst_n"):
+        return "pin_clk"
+    return "pin_apb"
+
+
+def draw(text, png, width, height):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(COLORS)}
+
+    for line in open(text):
+        fields = line.split()
+        kind = fields[0]
+        box = db.Box(*[int(float(value)) for value in fields[1:5]])
+        if kind in ("die", "core", "blockage"):
+            top.shapes(layers[kind]).insert(box)
+        elif kind == "macro":
+            top.shapes(layers["macro"]).insert(box)
+            pins = [int(float(value)) for value in fields[5:9]]
+            top.shapes(layers["macro_pins"]).insert(db.Box(pins[0] - 300, pins[1], pins[2] + 300, pins[3]))
+            clock = [int(float(value)) for value in fields[9:13]]
+            top.shapes(layers["macro_clock"]).insert(db.Box(clock[0] - 1500, clock[1] - 1500, clock[2] + 1500, clock[3] + 1500))
+        elif kind == "pin":
+            if fields[5] in ("VDD", "VSS"):
+                continue
+            top.shapes(layers[pin_kind(fields[5])]).insert(box.enlarged(1500, 1500))
+        elif kind == "cell":
+            top.shapes(layers["scan" if fields[5] == "1" else "cell"]).insert(box)
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    for name, index in layers.items():
+        node = lay.LayerPropertiesNode()
+        node.source = f"{index}/0@1"
+        node.fill_color = COLORS[name]
+        node.frame_color = COLORS[name]
+        node.dither_pattern = 0 if name in SOLID else (5 if name in HATCHED else 1)
+        node.width = 2
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png, width, height)
+
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: layout_picture.py DATABASE PNG", file=sys.stderr)
+        return 2
+    database, png = argv[1], argv[2]
+    if not os.path.exists(database):
+        print(f"layout_picture: no database {database}", file=sys.stderr)
+        return 1
+    with tempfile.TemporaryDirectory() as scratch:
+        text = os.path.join(scratch, "layout.txt")
+        environment = dict(os.environ, PICTURE_DB=database, PICTURE_TXT=text)
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_picture.tcl")
+        subprocess.run(["openroad", "-no_init", "-exit", script], env=environment, check=True,
+                       stdout=subprocess.DEVNULL)
+        draw(text, png, 600, 400)
+    print(f"wrote {png}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

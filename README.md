@@ -17,20 +17,33 @@ GDS) are not written yet. What is open is listed in signoff/pending and in runs/
 
 ## Targets and measured results
 
-Figures are from commit `0641f86` unless the row says otherwise; each names its run
+Figures are from commit `0641f86`, the RTL of every run below; each row names its run
 (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 437 cycles | testbench workload, `signoff --only bench` |
 | Modelled slot at the chosen LANES | 420 cycles | 359 to 399 (LANES 10) | `python3 model/dd_cycles.py` |
-| Standard cells | about 50,000 | see r04 | r04 synthesis |
-| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | see r04 | r04 placement |
-| SLVT share | 32% of cells | see r04 | r04 placement |
-| Starting utilization | 50% | 50.0% | r04 floorplan |
+| Standard cells | about 50,000 | 170,994 (38,556 flops) | r04 synthesis |
+| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -4,536 ps before repair | r04 global placement |
+| SLVT share | 32% of cells | 0% (synthesis maps RVT and LVT only) | r04 synthesis |
+| Starting utilization | 50% | 50.0% (die 349.1 x 232.7 um) | r04 floorplan |
+| Mutants caught | 85% of 30, 70% of 20 in control | 18 of 30 (60%), control draw passed | `signoff --only mutants` |
 | Hold at FF, skew 80 ps, insertion 350 ps | | not reached (no clock tree) | |
 | Static IR drop per rail | 3% | not run | |
 | DRC, LVS, antennas | clean | not reached (not routed) | |
+
+## Open items
+
+- Size: the tables, stores and queues are flops, and ASAP7 flops have no enable. Clock
+  gates inferred for every enable group of eight or more flops took 56,000 cells off the
+  first synthesis, and the design is still about 3.4 times the estimate.
+- Timing: the scheduler to merger commit path and the rank walk of the track table miss
+  998 ps by about 3.5 ns before repair; both need another pipeline stage (runs/r04).
+- Mutants: 12 survivors in the all draw, mostly in scheduler logic that only the
+  workload fills.
+- The sign-off limits lock 100,000 cells, twice the specification's estimate; the
+  configuration tightens the size bar back to 1.5 x 50,000.
 
 ## Layout of the repository
 
