@@ -78,5 +78,14 @@ What was not run
 ----------------
 
 - Clock tree, hold repair, routing and GDS are not written yet.
-- The early sign-off run on build/r04/gpl.odb is in the record's table only as far as
-  it finished.
+- The early sign-off run on build/r04/gpl.odb first failed sdc, because no budget was
+  given for the resets, the clocks' drivers, the scan ports, and any port in shift mode.
+  With those entries added to the configuration it passed:
+
+  .. code-block:: text
+
+     PASS  placement    2 of 2 items passed
+     PASS  exceptions   3 of 3 items passed
+     PASS  constrained  19 of 19 items passed
+     PASS  sdc          23 of 23 items passed
+     SIGNOFF PARTIAL dumbleyung_dr (not signed off): 5 passed
