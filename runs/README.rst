@@ -58,3 +58,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - not routed
      - 170,994
      - 24,700
+   * - r05 scan tie fix
+     - as r04
+     - global placement, legalised
+     - -4,536
+     - -61,583
+     - not timed
+     - not routed
+     - not routed
+     - 170,994
+     - 24,700

@@ -46,6 +46,13 @@ on VDD`` and 1,001 ``PSM-0039 Unconnected instance`` warnings, all at x < 10 um.
 cells were not yet legal, so their supply pins missed the rails. The stage now legalises
 before the supply check, and the second attempt passed.
 
+The scan shift script found one more fault in the stitched database: synthesis drives
+every scan output from one tie-low cell, and after stitching that cell still drove a
+net named ``scan_out[0]`` with no load, so a netlist written from the database would
+give the port two drivers. The scan step now removes every tie cell left without a load
+after the ports are rewired. r05 repeats the gpl stage of r04 with that change: the net
+is gone, timing is unchanged (WNS -4,535.77 ps), and the floorplan check passes again.
+
 Timing at global placement
 --------------------------
 

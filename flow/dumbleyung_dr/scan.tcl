@@ -93,17 +93,6 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $joined clock gate test enables joined to scan_en"
 
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set net [[lindex [$inst getITerms] 0] getNet]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { set net [$iterm getNet] }
-    }
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-}
 set report [open $flow(build)/reports/scan_chains.txt w]
 puts $report [format "%-6s %-5s %7s  %-40s %s" chain clock flops first last]
 foreach {domain numbers} [list clk $clk_chains pclk $pclk_chains] {
@@ -131,3 +120,16 @@ foreach {domain numbers} [list clk $clk_chains pclk $pclk_chains] {
 }
 close $report
 puts [exec cat $flow(build)/reports/scan_chains.txt]
+
+# Tie cells left without a load once the scan ports are rewired.
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { set net [$iterm getNet] }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
