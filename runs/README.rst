@@ -68,3 +68,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - not routed
      - 170,994
      - 24,700
+   * - r04 repair
+     - as r04
+     - detailed placement, repaired
+     - -2,894
+     - -15,436
+     - not timed
+     - not routed
+     - not routed
+     - 236,384
+     - not reported

@@ -4,8 +4,8 @@ Trial netlist through global placement (r04)
 r04 takes commit 0641f86 (LANES 10, the scheduler with registered lane offers) through
 synthesis with inferred clock gates, the floorplan and grid, global placement, scan
 stitching and legalisation (``make gpl BUILD_DIR=build/r04``). The repair stage
-(``make place``) was started on the same database; its figures are added below only
-if it finished before this record was written.
+(``make place``) then buffered, repaired (three passes of repair_timing) and legalised
+the same database.
 
 Synthesis
 ---------
@@ -80,6 +80,40 @@ The worst paths are long in logic, not only in wire:
   references so that the extra cycle does not slow assignment.
 - The grant loop of the scheduler is still about 630 ps long after the change of
   commit 0641f86 (dd_sched alone, without wires).
+
+After repair
+------------
+
+.. code-block:: text
+
+   tns max -15435946.00
+   wns max -2894.22
+   cells 236384: RVT 153452, LVT 70146, SLVT 12786 (5.4%)
+   -2894.2 u_merge.used[12] -> g_lane[7].u_lane.room_two
+   -2880.7 u_merge.used[21] -> u_merge.older[1][40]
+   [INFO PSM-0040] All shapes on net VDD are connected.
+
+repair_design inserted 65,043 buffers in 22,290 nets. The worst paths move into the merger:
+its queue occupancy and age matrix (``used``, ``older``) feed the lanes' store-room
+flags and the next queue entry in the same cycle. Registering the room flags in the
+merger, one cycle ahead of the lanes, is the fix we plan there, with the scheduler and
+track table fixes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+   * - global placement
+     - -4,536
+     - -61,583
+     - 170,994
+   * - after repair
+     - -2,894
+     - -15,436
+     - 236,384
 
 What was not run
 ----------------

@@ -25,8 +25,8 @@ Figures are from commit `0641f86`, the RTL of every run below; each row names it
 | Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 437 cycles | testbench workload, `signoff --only bench` |
 | Modelled slot at the chosen LANES | 420 cycles | 359 to 399 (LANES 10) | `python3 model/dd_cycles.py` |
 | Standard cells | about 50,000 | 170,994 (38,556 flops) | r04 synthesis |
-| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -4,536 ps before repair | r04 global placement |
-| SLVT share | 32% of cells | 0% (synthesis maps RVT and LVT only) | r04 synthesis |
+| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -2,894 ps after repair (-4,536 before) | r04 placement |
+| SLVT share | 32% of cells | 5.4% of 236,384 cells | r04 placement |
 | Starting utilization | 50% | 50.0% (die 349.1 x 232.7 um) | r04 floorplan |
 | Mutants caught | 85% of 30, 70% of 20 in control | 18 of 30 (60%), control draw passed | `signoff --only mutants` |
 | Hold at FF, skew 80 ps, insertion 350 ps | | not reached (no clock tree) | |
@@ -38,8 +38,9 @@ Figures are from commit `0641f86`, the RTL of every run below; each row names it
 - Size: the tables, stores and queues are flops, and ASAP7 flops have no enable. Clock
   gates inferred for every enable group of eight or more flops took 56,000 cells off the
   first synthesis, and the design is still about 3.4 times the estimate.
-- Timing: the scheduler to merger commit path and the rank walk of the track table miss
-  998 ps by about 3.5 ns before repair; both need another pipeline stage (runs/r04).
+- Timing: WNS is -2,894 ps after repair at placement. The scheduler to merger commit
+  path, the rank walk of the track table and the merger's queue occupancy feeding the
+  lanes each need another register stage (runs/r04_trial_netlist.rst).
 - Mutants: 12 survivors in the all draw, mostly in scheduler logic that only the
   workload fills.
 - The sign-off limits lock 100,000 cells, twice the specification's estimate; the
