@@ -41,7 +41,7 @@ Figures are from commit `0641f86`, the RTL of every run below; each row names it
 - Timing: WNS is -2,894 ps after repair at placement. The scheduler to merger commit
   path, the rank walk of the track table and the merger's queue occupancy feeding the
   lanes each need another register stage (runs/r04_trial_netlist.rst).
-- Mutants: 12 survivors in the all draw, mostly in scheduler logic that only the
+- Mutants: 11 to 12 survivors in the all draw of 30, mostly in scheduler logic that only the
   workload fills.
 - The sign-off limits lock 100,000 cells, twice the specification's estimate; the
   configuration tightens the size bar back to 1.5 x 50,000.
