@@ -8,12 +8,14 @@ flow_set_rc
 # The rails rise to M9 in single stacks. M8 runs parallel to the rails, so it stands in a grid of its own: in the
 # rails' grid, pdngen takes it for the layer above them and fails its channel repair (PDN-0179).
 # One cut column keeps each stack about 50 nm wide on M3 to M7, so the straps do not wall off vertical tracks.
+# The stacks' M4 pads sit on the M4 tracks, which leaves 42 of the 90 M4 tracks open that a strap pair closed
+# before; snapping M6 as well closed more M6 tracks than it opened.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.8 -pitch 12.96 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08} -max_columns 1
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08} -max_columns 1 -ongrid M4
 
 # M8 MESH
 # The rail stacks are built without regard to this grid, so an M8 strap must never cover a rail of the other net,
