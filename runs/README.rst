@@ -148,3 +148,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - V8.W.1 4 on the floorplan (deck, 161 windows)
      - as r11
      - as r11
+   * - r13 whole sign-off run; M4 pads on tracks
+     - as r07
+     - whole sign-off run on r11's GDS; global route with the rail stacks' M4 pads on tracks
+     - -1,454 at SS on r11's routed wires (sign-off); -1,288 at global route
+     - -10,660 at SS (sign-off)
+     - -274 at FF, -359 at SS (sign-off)
+     - 548 (8 gcells)
+     - drc: 22 rules beyond stock blocks on r11's GDS; lvs 3,298 shorts (sign-off)
+     - as r12
+     - as r11

@@ -13,10 +13,12 @@ sign off at end of life.
 **Status: RTL frozen, routed once, not signed off.** The RTL passes every testbench
 run, meets the throughput target and is frozen with its outline (342.576 x 228.420 um).
 The design is about three times the cell estimate and misses the clock period by about
-1 ns. Run r11 took it through every stage to detailed routing, which leaves 107,287
+1.5 ns at SS on routed wires. Run r11 took it through every stage to detailed routing, which leaves 107,287
 violations after the router's first two iterations. Run r12 found and mended a short between the
-supply nets in the grid. The first whole sign-off run on its GDS was killed for memory after 17 minutes, with
-every check it had reached passing but size and the RTL proof.
+supply nets in the grid, and r13 put the rail stacks' M4 pads on the tracks. r13 also
+holds the longest whole sign-off run so far, on r11's routed database and GDS:
+it judged every check but routing, mutants, levels, goals, faults and record in 5 h 10 min,
+and its routing check could not end inside the session, so the run has no verdict.
 What is open is listed in signoff/pending and in runs/.
 
 ## Targets and measured results
@@ -29,8 +31,9 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 438 cycles | frozen, `signoff --only bench` (s2_bench) |
 | Modelled slot at the chosen LANES | 420 cycles | 372 to 405 (LANES 10) | `python3 model/dd_cycles.py` |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree | frozen, r11 |
-| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,017 ps after repair with the tree, -1,224 ps at global route | frozen, r11 |
-| Hold at FF | WNS >= 0 | -266 ps after repair with the tree, no hold repair | frozen, r11 |
+| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r13 on r11 |
+| Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r13 on r11 |
+| Slew on data nets | 90 ps | 33,530 pins over at SS, worst 517 ps, on routed wires | frozen, whole sign-off run of r13 on r11 |
 | Insertion delay and skew of clk | 350 ps, 80 ps | 412.5 to 855.2 ps, 442.7 ps spread at SS (255.0 to 592.9 ps, 337.9 ps at FF) on the routed clock nets | frozen, r11, scripts/clock_report.tcl |
 | SLVT share | 32% of cells | 9.0% of 230,433 cells | frozen, r11, scripts/check_targets.py |
 | Starting utilization | 50% | 50.0% (die 342.576 x 228.420 um), 62.3% after repair | frozen, r11, scripts/check_floorplan.py |
@@ -38,9 +41,9 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Scan shift through 16 chains, four-state reset | pass | pass on the final netlist | frozen, r11 |
 | Line and branch coverage | 90% | 99.8% lines, 99.4% branches | frozen, s2_bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | frozen, `--only mutants` (tb_s3/final) |
-| Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12 | frozen, r11 and r12 |
-| Static IR drop per rail | 3% | not run | |
-| DRC, LVS, antennas | clean | 107,287 router violations after two iterations and 3,298 shorts in `signoff --only lvs`, VDD to VSS among them (r11); on the floorplan, 1,860 deck markers beyond stock blocks with the old grid and 4 with the new (r12); antennas 0 at global route (r11) | frozen, r11 and r12 |
+| Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12 and r13 |
+| Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r13 on r11 |
+| DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS (whole sign-off run of r13); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12 and r13 |
 
 ## Open items
 
@@ -48,7 +51,8 @@ are from the frozen RTL (commit e4ae54f and its merge).
   gates inferred for every enable group of eight or more flops keep the mux count down,
   and the design is still about 3.2 times the estimate.
 - Timing: WNS is -898 ps after repair at placement and -1,017 ps after repair with the
-  tree (r11). Hold repair is left out, since it did not finish in 85 minutes. The worst paths load a reference's
+  tree (r11), and -1,454 ps at SS on r11's routed wires in sign-off (r13), where the worst
+  path runs from a lane's `record_pending` to `u_merge.queue_record`. Hold repair is left out, since it did not finish in 85 minutes. The worst paths load a reference's
   candidate set in the scheduler, from the reference queue and the grant state into
   the pending masks (`u_sched.ahead_slot` and `u_sched.granted_before` to
   `u_sched.ref_pending`), runs/r07_frozen_place.rst.
@@ -56,18 +60,26 @@ are from the frozen RTL (commit e4ae54f and its merge).
   the lane gates brought the trial tree from 790 to 1,004 ps down to 433 to 695 ps
   (runs/r08_tree_study.rst), and the frozen tree gives 447 to 678 ps at SS against 350.
   The lane gates' early clock costs their enable paths about 390 ps (runs/r10_frozen_tree.rst).
-- Routing: global route leaves 729 overflow after 20 extra iterations, in one column
-  at the M9 strap pair at x = 110 um, whose rail stacks close 56% of the M6 tracks that
-  cross it. Detailed routing leaves 195,838 violations after its 0th iteration and
-  107,287 after the 1st, most of them on M2 and M3 at the cells' pins, and each
-  iteration takes over an hour at 10 threads (runs/r11_first_route.rst).
+- Routing: global route leaves 548 overflow after 20 extra iterations (r13), in eight
+  gcells of one column at the M9 strap pair at x = 108.4 to 110.8 um, whose rail stacks
+  close 56% of the M6 tracks that cross it, where it crosses the scheduler. Detailed routing leaves 195,838 violations after its 0th iteration and
+  107,287 after the 1st (r11), most of them on M2 and M3 in the scheduler's region, and each
+  iteration takes over an hour at 10 threads (runs/r11_first_route.rst, runs/r13_signoff_and_grid.rst).
+  The database of r13 waits at global route for detailed routing.
 - Grid: the grid of r11 shorted VDD to VSS at 942 rail stacks under M8 straps of the
   other net, which the deck cannot see. The flow's grid now keeps each M8 strap on rails
   of its own net, with single-column stacks and matched cut pitches (runs/r12_grid_study.rst).
   The database of r11 keeps the short until it is rebuilt.
-- No whole sign-off run has a verdict. r11's run at -j 8 was killed by the kernel for
-  memory (47 GB) after lock, size, design, bench, structure, coverage and equiv; it is
-  to be repeated with fewer jobs.
+- Sign-off: the whole run of r13 on r11's routed database (-j 2) had no verdict after
+  5 h 10 min: its routing check reads the die in two passes of nine strips of about 30
+  minutes each, and runs/signoff.csv is not written. Beyond timing, size and the layout misses above, the
+  proof of the final netlist against the RTL fails: 1,044 RTL registers have no flop of
+  their name (whole words of `u_sched.ref_pending` among them), and 940 registers' next
+  states differ, while the bench passes on both netlists (gatesim). The cause is not
+  traced (runs/r13_signoff_and_grid.rst).
+- IR drop: 13.3% on VDD and 17.2% on VSS against 3% on r11's grid, worst in the rows
+  beside and between the SRAMs of the bank rows, whose rails reach M9 only through
+  distant stacks; the grids of r12 and r13 leave those rows as they were.
 - The sign-off limits lock 100,000 cells, twice the specification's estimate; the
   configuration tightens the size bar back to 1.5 x 50,000.
 
