@@ -23,8 +23,9 @@ After 5 h 10 min it had judged every check but routing, mutants, levels, goals, 
 and record. Its routing check reads the die with the detailed router's checker in nine
 strips of about 30 minutes each (7.7 GB each), then again in nine more with larger
 tiles; the first nine took from 17:48 to 22:41. That check cannot end inside a
-session at this size with two jobs, so the run has no verdict and runs/signoff.csv is
-not written. The checks that ended, as printed:
+session at this size with two jobs, so the run was stopped at 22:45, after 5 h 7 min,
+to free the machine for a CI run on a clean clone. It has no verdict and
+runs/signoff.csv is not written. The checks that ended, as printed:
 
 .. code-block:: text
 
