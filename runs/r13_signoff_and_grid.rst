@@ -19,7 +19,7 @@ itself grew to 20.5 GB and the largest tool beside it (the rtl proof's Yosys) to
 14.7 GB, so the run kept clear of the kernel's memory limit that stopped r11's run at
 eight jobs.
 
-After 5 h 10 min it had judged every check but routing, mutants, levels, goals, faults
+After 5 h it had judged every check but routing, mutants, levels, goals, faults
 and record. Its routing check reads the die with the detailed router's checker in nine
 strips of about 30 minutes each (7.7 GB each), then again in nine more with larger
 tiles; the first nine took from 17:48 to 22:41. That check cannot end inside a

@@ -17,7 +17,7 @@ The design is about three times the cell estimate and misses the clock period by
 violations after the router's first two iterations. Run r12 found and mended a short between the
 supply nets in the grid, and r13 put the rail stacks' M4 pads on the tracks. r13 also
 holds the longest whole sign-off run so far, on r11's routed database and GDS:
-it judged every check but routing, mutants, levels, goals, faults and record in 5 h 10 min,
+it judged every check but routing, mutants, levels, goals, faults and record in 5 h,
 and its routing check could not end inside the session, so the run has no verdict.
 What is open is listed in signoff/pending and in runs/.
 
@@ -71,7 +71,7 @@ are from the frozen RTL (commit e4ae54f and its merge).
   of its own net, with single-column stacks and matched cut pitches (runs/r12_grid_study.rst).
   The database of r11 keeps the short until it is rebuilt.
 - Sign-off: the whole run of r13 on r11's routed database (-j 2) had no verdict after
-  5 h 10 min: its routing check reads the die in two passes of nine strips of about 30
+  5 h: its routing check reads the die in two passes of nine strips of about 30
   minutes each, and runs/signoff.csv is not written. Beyond timing, size and the layout misses above, the
   proof of the final netlist against the RTL fails: 1,044 RTL registers have no flop of
   their name (whole words of `u_sched.ref_pending` among them), and 940 registers' next
