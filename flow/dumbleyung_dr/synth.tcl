@@ -29,6 +29,16 @@ foreach master {fakeram_256x64 fakeram7_128x64} { read_liberty -lib $grade(macro
 read_slang -j 4 -D SYNTHESIS --top dumbleyung_dr --keep-hierarchy --ignore-assertions {*}$sources
 hierarchy -check -top dumbleyung_dr
 
+# REGISTER ARRAYS
+# Each array becomes one flop per word before the generic script's memory passes can share write ports and widen
+# words into rows: widened, u_sched.ref_pending's twenty 144-bit words became five 576-bit rows, and its flops took
+# the rows' names, which the proof against the RTL could not pair with the words (run r14).
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC
 synth -top dumbleyung_dr -run :fine
 opt -purge
