@@ -158,3 +158,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - drc: 22 rules beyond stock blocks on r11's GDS; lvs 3,298 shorts (sign-off)
      - as r12
      - as r11
+   * - r14 whole sign-off run with four jobs; one flop per word
+     - as r07
+     - whole sign-off run on r11's GDS with a verdict; scratch synthesis, floorplan and global placement with one flop per word
+     - -1,454 at SS on r11's routed wires (sign-off)
+     - -10,660 at SS (sign-off)
+     - -274 at FF, -359 at SS (sign-off)
+     - as r13
+     - drc as r13; routing 89,463 checker markers and 25,941 shorts, no open (sign-off)
+     - 159,724 synthesised with one flop per word (r11's layout as r11)
+     - 23,065 synthesised with one flop per word

@@ -15,10 +15,11 @@ run, meets the throughput target and is frozen with its outline (342.576 x 228.4
 The design is about three times the cell estimate and misses the clock period by about
 1.5 ns at SS on routed wires. Run r11 took it through every stage to detailed routing, which leaves 107,287
 violations after the router's first two iterations. Run r12 found and mended a short between the
-supply nets in the grid, and r13 put the rail stacks' M4 pads on the tracks. r13 also
-holds the longest whole sign-off run so far, on r11's routed database and GDS:
-it judged every check but routing, mutants, levels, goals, faults and record in 5 h,
-and its routing check could not end inside the session, so the run has no verdict.
+supply nets in the grid, and r13 put the rail stacks' M4 pads on the tracks. Run r14
+is the first whole sign-off run with a verdict, on r11's routed database and GDS:
+SIGNOFF OPEN after 5 h 8 min with four jobs, 19 checks passed and size, rtl, routing,
+ir, drc, lvs, slack, clocks and electrical open, each in signoff/pending with its figure.
+runs/signoff.csv holds its figures.
 What is open is listed in signoff/pending and in runs/.
 
 ## Targets and measured results
@@ -30,10 +31,10 @@ are from the frozen RTL (commit e4ae54f and its merge).
 |---|---|---|---|
 | Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 438 cycles | frozen, `signoff --only bench` (s2_bench) |
 | Modelled slot at the chosen LANES | 420 cycles | 372 to 405 (LANES 10) | `python3 model/dd_cycles.py` |
-| Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree | frozen, r11 |
-| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r13 on r11 |
-| Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r13 on r11 |
-| Slew on data nets | 90 ps | 33,530 pins over at SS, worst 517 ps, on routed wires | frozen, whole sign-off run of r13 on r11 |
+| Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
+| Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
+| Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
+| Slew on data nets | 90 ps | 33,530 pins over at SS, worst 517 ps, on routed wires | frozen, whole sign-off run of r14 on r11 |
 | Insertion delay and skew of clk | 350 ps, 80 ps | 412.5 to 855.2 ps, 442.7 ps spread at SS (255.0 to 592.9 ps, 337.9 ps at FF) on the routed clock nets | frozen, r11, scripts/clock_report.tcl |
 | SLVT share | 32% of cells | 9.0% of 230,433 cells | frozen, r11, scripts/check_targets.py |
 | Starting utilization | 50% | 50.0% (die 342.576 x 228.420 um), 62.3% after repair | frozen, r11, scripts/check_floorplan.py |
@@ -41,9 +42,9 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Scan shift through 16 chains, four-state reset | pass | pass on the final netlist | frozen, r11 |
 | Line and branch coverage | 90% | 99.8% lines, 99.4% branches | frozen, s2_bench |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | frozen, `--only mutants` (tb_s3/final) |
-| Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12 and r13 |
-| Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r13 on r11 |
-| DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS (whole sign-off run of r13); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12 and r13 |
+| Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12, r13 and r14 |
+| Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r14 on r11 |
+| DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS, and 89,463 markers of the router's checker with 25,941 shorts and no open in the routing check (whole sign-off run of r14); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12, r13 and r14 |
 
 ## Open items
 
@@ -51,7 +52,7 @@ are from the frozen RTL (commit e4ae54f and its merge).
   gates inferred for every enable group of eight or more flops keep the mux count down,
   and the design is still about 3.2 times the estimate.
 - Timing: WNS is -898 ps after repair at placement and -1,017 ps after repair with the
-  tree (r11), and -1,454 ps at SS on r11's routed wires in sign-off (r13), where the worst
+  tree (r11), and -1,454 ps at SS on r11's routed wires in sign-off (r13 and r14), where the worst
   path runs from a lane's `record_pending` to `u_merge.queue_record`. Hold repair is left out, since it did not finish in 85 minutes. The worst paths load a reference's
   candidate set in the scheduler, from the reference queue and the grant state into
   the pending masks (`u_sched.ahead_slot` and `u_sched.granted_before` to
@@ -70,13 +71,16 @@ are from the frozen RTL (commit e4ae54f and its merge).
   other net, which the deck cannot see. The flow's grid now keeps each M8 strap on rails
   of its own net, with single-column stacks and matched cut pitches (runs/r12_grid_study.rst).
   The database of r11 keeps the short until it is rebuilt.
-- Sign-off: the whole run of r13 on r11's routed database (-j 2) had no verdict after
-  5 h: its routing check reads the die in two passes of nine strips of about 30
-  minutes each, and runs/signoff.csv is not written. Beyond timing, size and the layout misses above, the
-  proof of the final netlist against the RTL fails: 1,044 RTL registers have no flop of
-  their name (whole words of `u_sched.ref_pending` among them), and 940 registers' next
-  states differ, while the bench passes on both netlists (gatesim). The cause is not
-  traced (runs/r13_signoff_and_grid.rst).
+- Sign-off: the whole run of r14 on r11's routed database (-j 4, 5 h 8 min) has the
+  verdict SIGNOFF OPEN and wrote runs/signoff.csv (runs/r14_whole_run.rst). Beyond timing,
+  size and the layout misses above, the proof of the final netlist against the RTL fails:
+  1,044 RTL registers have no flop of their name and 15,597 registers' next states differ
+  or are not paired, while the bench passes on both netlists (gatesim). The cause is in
+  synthesis: Yosys widened register arrays into rows (`u_sched.ref_pending`'s twenty
+  144-bit words into five 576-bit rows) and named the flops after the rows. The flow now
+  maps each array to one flop per word before the generic script; on a scratch netlist
+  that leaves 16 RTL registers and 2 flops without a partner. No layout has been built
+  from the new synthesis yet, so the layout and its figures are still r11's.
 - IR drop: 13.3% on VDD and 17.2% on VSS against 3% on r11's grid, worst in the rows
   beside and between the SRAMs of the bank rows, whose rails reach M9 only through
   distant stacks; the grids of r12 and r13 leave those rows as they were.
