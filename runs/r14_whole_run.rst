@@ -164,20 +164,32 @@ flops after it.
    note: 2 registers of the final netlist have no partner: u_merge.phase[2], u_merge.phase[3]
 
 The registers without a partner fall from 1,044 and 1,047 to 16 and 2, and the macro
-inputs now pass (128 of 1,348 differed). The registers' next states all differ here
-because the floorplan's scan flops have their SE and SI pins open until the chains are
-stitched after global placement, so this netlist is not yet the design. The same check
-on the scratch global placement's netlist (chains stitched, SE on ``scan_en``) was
-stopped by the kernel at 03:50 when memory ran out beside the whole run and the CI run;
-its second try found no counterexample in either of its two ABC passes (``abc.cases``
-empty), but had not ended when this record was written, so it has no verdict here.
+inputs now pass (128 of 1,348 differed). The registers' next states nearly all differ
+here; the floorplan's scan flops have their SE and SI pins open until the chains are
+stitched after global placement, and the stitched netlist below passes, so the open
+pins are the likely cause. The same check on the
+scratch global placement's netlist (chains stitched, SE on ``scan_en``), which the
+kernel stopped once at 03:50 when memory ran out beside the whole run and the CI run,
+passed on its second try (04:20 to 05:09):
 
-The one output that still differs, ``apb_prdata[23]``, follows from a merged register,
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 2945 s
+   fail pending/*: nothing fails under the pending row dumbleyung_dr:rtl: remove the row
+   note: compared only with scan_en = 0
+   note: not a full proof: 10 of 112188 compare points rest on 20000 random cycles
+         (u_binner.fill_header[125], u_binner.fill_header[126], u_binner.fill_header[127] and 7 more)
+
+Every item of the proof passes, outputs, registers and macro inputs included; the one
+failure is that the pending row has nothing left to excuse on this netlist. The row stays,
+since the routed layout is still r11's, whose netlist fails.
+
+On the floorplan's netlist the one output that differed, ``apb_prdata[23]``, followed from a merged register,
 by reading the RTL rather than by a proof: only the ID register (0x0DD00001) sets bits
 23 and 27 of the read data, since the bin maps use bits 4i to 4i+2 and the counters
 bits 15 to 0, so ``u_apb.hold_rdata[23]`` and ``[27]`` load the same value. The
-netlist has a flop for ``hold_rdata[27]`` and none for ``[23]`` (the driver of
-``apb_prdata[23]``'s flop was not traced in the netlist). The proof lists
+netlist has a flop for ``hold_rdata[27]`` and none for ``[23]``; on the global
+placement's netlist the proof pairs them. The proof lists
 ``u_apb.hold_rdata[23]`` as an RTL register without a partner.
 
 The layout of r11 and the global-routed database of r13 keep the widened words; no
@@ -187,7 +199,7 @@ Not run
 -------
 
 - The flow with the new synthesis, beyond the scratch floorplan and global placement
-  above.
+  above; so no whole run has judged its layout.
 - Detailed routing of r13's database: the router needs about 35 GB, and the whole run
   held about 20 GB for most of the session.
 - The own checks (``make checks``): the database is r11's, whose figures stand in the
