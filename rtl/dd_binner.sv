@@ -17,6 +17,7 @@ module dd_binner (
 
   input  logic         compare_idle,
   output logic         swap,
+  output logic         fill_ready,
   output logic         fill_half,
 
   output logic         fill_valid,       // bank taken in this cycle
@@ -65,7 +66,8 @@ module dd_binner (
   assign close_event = close_by_header | (accept & (word_type == TYPE_TRAILER) & in_event);
   assign framing_fault = close_by_header | (accept & (word_type != TYPE_HEADER) & ~in_event);
 
-  assign swap = fill_closed & pipe_empty & compare_idle;
+  assign fill_ready = fill_closed & pipe_empty;
+  assign swap = fill_ready & compare_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin

@@ -1,7 +1,7 @@
-// Compare lane: reference records, stub compare, duplicate decision and provisional store.
+// Compare lane: reference stub word, stub compare, duplicate decision and provisional store.
 module dd_lane #(
-  parameter int STORE = 12,
-  parameter int TAG_BITS = 4
+  parameter int STORE = 8,
+  parameter int TAG_BITS = 5
 ) (
   input  logic                clk,
   input  logic                rst_int_n,
@@ -10,12 +10,12 @@ module dd_lane #(
   input  logic                deliver_soon,
   input  logic                deliver_valid,
   input  logic                deliver_load,
-  input  logic                deliver_register,
   input  logic [9:0]          deliver_slot,
   input  logic [TAG_BITS-1:0] deliver_tag,
   input  logic                deliver_reserved,
 
-  input  logic [123:0]        record,
+  input  logic [59:0]         candidate_stub,
+  input  logic [5:0]          candidate_quality,
   input  logic [2:0]          threshold,
 
   input  logic                head_valid,
@@ -38,29 +38,23 @@ module dd_lane #(
   output logic                entry_valid,
   output logic [9:0]          entry_slot,
   output logic [5:0]          entry_quality,
-  output logic [59:0]         entry_stub,
-  input  logic                entry_take,
-
-  output logic [1:0]          record_busy,
-  output logic                record_valid,
-  output logic [TAG_BITS-1:0] record_tag,
-  output logic [123:0]        record_data,
-  input  logic                record_take
+  output logic [5:0]          entry_present,
+  input  logic                entry_take
 );
 
   // CLOCK GATE
-  logic lane_clk;
-  logic enable;
-  logic s1_valid;
-  logic s2_valid;
-  logic s3_valid;
-  logic s4_valid;
+  logic             lane_clk;
+  logic             enable;
+  logic             s1_valid;
+  logic             s2_valid;
+  logic             s3_valid;
+  logic             s4_valid;
   logic [STORE-1:0] entry_used;
 
-  // The clock runs whenever a delivery may come, which the scheduler knows
-  // from registers alone.
+  // The room flags are clocked until they show a nearly empty store again,
+  // because the last entries may leave in the last cycle of activity.
   assign enable = ~rst_int_n | deliver_soon | s1_valid | s2_valid | s3_valid | s4_valid
-                | cancel_valid | record_take | (entry_used != '0);
+                | cancel_valid | (entry_used != '0) | ~room_three;
 
   dd_icg u_icg (
     .clk         (clk),
@@ -71,7 +65,6 @@ module dd_lane #(
 
   // STAGE 1: DELIVERY
   logic                s1_load;
-  logic                s1_register;
   logic [9:0]          s1_slot;
   logic [TAG_BITS-1:0] s1_tag;
   logic                s1_reserved;
@@ -92,27 +85,23 @@ module dd_lane #(
   always_ff @(posedge lane_clk) begin
     if (deliver_valid) begin
       s1_load     <= deliver_load;
-      s1_register <= deliver_register;
       s1_slot     <= deliver_slot;
       s1_tag      <= deliver_tag;
       s1_reserved <= deliver_reserved;
     end
   end
 
-  // STAGE 2: RECORD
-  logic [123:0]        reference [2];
-  logic [TAG_BITS-1:0] reference_tag [2];
-  logic [1:0]          record_pending;
-  logic                s2_register;
+  // STAGE 2: CANDIDATE WORD
+  // A reference load writes the stub register, which the compare of every
+  // later read of the same reference uses.
+  logic [59:0]         reference_stub;
+  logic                load_now;
   logic [9:0]          s2_slot;
   logic [TAG_BITS-1:0] s2_tag;
   logic                s2_reserved;
   logic [59:0]         s2_stub;
   logic [5:0]          s2_quality;
-  logic                load_now;
   logic                kill_s2;
-  logic [1:0]          record_clear;
-  logic                record_pick;
 
   assign load_now = s1_valid & s1_load & ~kill_s1;
   assign kill_s2 = cancel_valid & (s2_tag == cancel_tag);
@@ -126,67 +115,35 @@ module dd_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (s1_valid & ~s1_load) begin
-      s2_register <= s1_register;
-      s2_slot     <= s1_slot;
-      s2_tag      <= s1_tag;
-      s2_reserved <= s1_reserved;
-      s2_stub     <= record[123:64];
-      s2_quality  <= record[63:58];
-    end
     if (load_now) begin
-      reference[s1_register]     <= record;
-      reference_tag[s1_register] <= s1_tag;
+      reference_stub <= candidate_stub;
     end
-  end
-
-  // RECORD COLLECTION
-  assign record_pick = ~record_pending[0];
-  assign record_valid = |record_pending;
-  assign record_tag = reference_tag[record_pick];
-  assign record_data = reference[record_pick];
-
-  // A register is busy from its load's delivery until its record is
-  // collected, because a reference without candidates frees its register at
-  // once and the next load into it may be granted two cycles later.
-  for (genvar r = 0; r < 2; r++) begin : g_busy
-    assign record_busy[r] = record_pending[r]
-                          | (s1_valid & s1_load & (s1_register == 1'(r)))
-                          | (deliver_load & (deliver_register == 1'(r)));
-  end
-
-  for (genvar r = 0; r < 2; r++) begin : g_record
-    assign record_clear[r] = (record_take & (record_pick == 1'(r)))
-                           | (cancel_valid & record_pending[r] & (reference_tag[r] == cancel_tag));
   end
 
   always_ff @(posedge lane_clk) begin
-    if (!rst_int_n) begin
-      record_pending <= '0;
-    end else begin
-      for (int r = 0; r < 2; r++) begin
-        if (load_now & (s1_register == 1'(r))) begin
-          record_pending[r] <= 1'b1;
-        end else if (record_clear[r]) begin
-          record_pending[r] <= 1'b0;
-        end
-      end
+    if (s1_valid & ~s1_load) begin
+      s2_slot     <= s1_slot;
+      s2_tag      <= s1_tag;
+      s2_reserved <= s1_reserved;
+      s2_stub     <= candidate_stub;
+      s2_quality  <= candidate_quality;
     end
   end
 
   // STAGE 3: LAYER COMPARE
-  logic [59:0]         reference_stub;
-  logic [5:0]          reference_quality;
+  // The fields that stage 3 only passes on are stored inverted. The kit's
+  // flops have an inverted output alone, so a word carried through two
+  // stages then needs no inverter between them.
   logic [5:0]          s3_match;
-  logic [9:0]          s3_slot;
+  logic [9:0]          s3_slot_n;
+  logic [TAG_BITS-1:0] s3_tag_n;
+  logic                s3_reserved_n;
+  logic [59:0]         s3_stub_n;
+  logic [5:0]          s3_quality_n;
   logic [TAG_BITS-1:0] s3_tag;
-  logic                s3_reserved;
-  logic [59:0]         s3_stub;
-  logic [5:0]          s3_quality;
   logic                kill_s3;
 
-  assign reference_stub = reference[s2_register][123:64];
-  assign reference_quality = reference[s2_register][63:58];
+  assign s3_tag = ~s3_tag_n;
   assign kill_s3 = cancel_valid & (s3_tag == cancel_tag);
 
   always_ff @(posedge lane_clk) begin
@@ -203,17 +160,16 @@ module dd_lane #(
         s3_match[layer] <= (s2_stub[10 * layer +: 10] == reference_stub[10 * layer +: 10])
                          & (s2_stub[10 * layer +: 10] != 10'h3FF);
       end
-      s3_slot     <= s2_slot;
-      s3_tag      <= s2_tag;
-      s3_reserved <= s2_reserved;
-      s3_stub     <= s2_stub;
-      s3_quality  <= s2_quality;
+      s3_slot_n     <= ~s2_slot;
+      s3_tag_n      <= ~s2_tag;
+      s3_reserved_n <= ~s2_reserved;
+      s3_stub_n     <= ~s2_stub;
+      s3_quality_n  <= ~s2_quality;
     end
   end
 
   // STAGE 4: DECISION
   logic [2:0]          shared;
-  logic                duplicate;
   logic                s4_duplicate;
   logic [9:0]          s4_slot;
   logic [TAG_BITS-1:0] s4_tag;
@@ -229,7 +185,6 @@ module dd_lane #(
     end
   end
 
-  assign duplicate = shared >= threshold;
   assign kill_s4 = cancel_valid & (s4_tag == cancel_tag);
 
   always_ff @(posedge lane_clk) begin
@@ -242,21 +197,22 @@ module dd_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (s3_valid) begin
-      s4_duplicate <= duplicate;
-      s4_slot      <= s3_slot;
+      s4_duplicate <= shared >= threshold;
+      s4_slot      <= ~s3_slot_n;
       s4_tag       <= s3_tag;
-      s4_reserved  <= s3_reserved;
-      s4_stub      <= s3_stub;
-      s4_quality   <= s3_quality;
+      s4_reserved  <= ~s3_reserved_n;
+      s4_stub      <= ~s3_stub_n;
+      s4_quality   <= ~s3_quality_n;
     end
   end
 
   // DECISION ROUTING
-  // A decision of the oldest reference is final and goes to the merger,
-  // any other duplicate keeps the entry reserved for it at grant.
-  logic s4_live;
-  logic s4_head;
-  logic store_write;
+  // The oldest tag is compared when the decision is registered, so a
+  // decision made just after its reference became the oldest is final.
+  logic       s4_live;
+  logic       s4_head;
+  logic       store_write;
+  logic [5:0] s4_present;
 
   assign s4_live = s4_valid & ~kill_s4;
   assign s4_head = head_valid & (s4_tag == head_tag);
@@ -266,17 +222,20 @@ module dd_lane #(
   assign final_stub = s4_stub;
   assign store_write = s4_live & ~s4_head & s4_duplicate;
 
+  for (genvar layer = 0; layer < 6; layer++) begin : g_present
+    assign s4_present[layer] = s4_stub[10 * layer +: 10] != 10'h3FF;
+  end
+
   // PROVISIONAL STORE
-  logic [TAG_BITS-1:0] entry_tag [STORE];
+  logic [TAG_BITS-1:0] entry_tags [STORE];
   logic [9:0]          entry_slots [STORE];
   logic [5:0]          entry_qualities [STORE];
-  logic [59:0]         entry_stubs [STORE];
+  logic [5:0]          entry_presents [STORE];
   logic [STORE-1:0]    free_first;
   logic [STORE-1:0]    head_match;
   logic [STORE-1:0]    presented;
   logic [STORE-1:0]    taken;
   logic [STORE-1:0]    cancelled;
-  logic [STORE-1:0]    present_next;
   logic [STORE-1:0]    used_next;
 
   dd_first_one #(.WIDTH(STORE)) u_free (
@@ -285,8 +244,8 @@ module dd_lane #(
   );
 
   for (genvar e = 0; e < STORE; e++) begin : g_entry
-    assign head_match[e] = entry_used[e] & head_valid & (entry_tag[e] == head_tag);
-    assign cancelled[e] = entry_used[e] & cancel_valid & (entry_tag[e] == cancel_tag);
+    assign head_match[e] = entry_used[e] & head_valid & (entry_tags[e] == head_tag);
+    assign cancelled[e] = entry_used[e] & cancel_valid & (entry_tags[e] == cancel_tag);
   end
 
   assign taken = entry_take ? presented : '0;
@@ -304,73 +263,90 @@ module dd_lane #(
   always_ff @(posedge lane_clk) begin
     for (int e = 0; e < STORE; e++) begin
       if (store_write & free_first[e]) begin
-        entry_tag[e]       <= s4_tag;
+        entry_tags[e]      <= s4_tag;
         entry_slots[e]     <= s4_slot;
         entry_qualities[e] <= s4_quality;
-        entry_stubs[e]     <= s4_stub;
+        entry_presents[e]  <= s4_present;
       end
     end
   end
 
   // HEAD ENTRY PRESENTED TO THE MERGER
-  // Both choices are made before the merger's take is known.
-  logic [STORE-1:0] present_kept;
-  logic [STORE-1:0] present_moved;
-
+  // The first entry of the oldest reference is shown in the cycle in which
+  // its reference becomes the oldest, and the next one in the cycle after a
+  // take, so a head with k entries gives them up in k cycles.
   dd_first_one #(.WIDTH(STORE)) u_present (
     .bits  (head_match),
-    .first (present_kept)
+    .first (presented)
   );
-
-  dd_first_one #(.WIDTH(STORE)) u_present_after (
-    .bits  (head_match & ~presented),
-    .first (present_moved)
-  );
-
-  assign present_next = entry_take ? present_moved : present_kept;
-
-  always_ff @(posedge lane_clk) begin
-    if (!rst_int_n) begin
-      presented <= '0;
-    end else begin
-      presented <= present_next;
-    end
-  end
 
   always_comb begin
     entry_slot = '0;
     entry_quality = '0;
-    entry_stub = '0;
+    entry_present = '0;
     for (int e = 0; e < STORE; e++) begin
       entry_slot = entry_slot | (presented[e] ? entry_slots[e] : '0);
       entry_quality = entry_quality | (presented[e] ? entry_qualities[e] : '0);
-      entry_stub = entry_stub | (presented[e] ? entry_stubs[e] : '0);
+      entry_present = entry_present | (presented[e] ? entry_presents[e] : '0);
     end
   end
 
-  assign entry_valid = |(presented & entry_used & head_match);
+  assign entry_valid = |head_match;
 
   // STORE ROOM
   // Counted from registers only: entries (a freed one counts until the next
-  // cycle), reserved reads past delivery and the duplicate being written. The
-  // scheduler adds the reads it delivers or grants while the count is made.
-  localparam int COUNT_BITS = $clog2(STORE + 5);
+  // cycle) and reserved reads past delivery, the decision stage included.
+  // The scheduler adds the reads it delivers or grants while the count is
+  // made. The sum is formed as a thermometer code (bit k set for at least k
+  // of the counted bits), which keeps the limits at a few AND-OR levels.
+  localparam int GROUPS = (STORE + 3) / 4 + 1;
+  localparam int LIMIT = 4 * GROUPS;
 
-  logic [COUNT_BITS-1:0] used_count;
-  logic [3:0]            in_flight;
+  logic [3:0]     counted [GROUPS];
+  logic [4:0]     group_at_least [GROUPS];
+  logic [LIMIT:0] at_least;
 
-  assign in_flight[0] = s1_valid & ~s1_load & s1_reserved;
-  assign in_flight[1] = s2_valid & s2_reserved;
-  assign in_flight[2] = s3_valid & s3_reserved;
-  assign in_flight[3] = store_write;
+  for (genvar g = 0; g + 1 < GROUPS; g++) begin : g_entries
+    for (genvar i = 0; i < 4; i++) begin : g_bit
+      if (4 * g + i < STORE) begin : g_used
+        assign counted[g][i] = entry_used[4 * g + i];
+      end else begin : g_none
+        assign counted[g][i] = 1'b0;
+      end
+    end
+  end
+
+  assign counted[GROUPS-1][0] = s1_valid & ~s1_load & s1_reserved;
+  assign counted[GROUPS-1][1] = s2_valid & s2_reserved;
+  assign counted[GROUPS-1][2] = s3_valid & ~s3_reserved_n;
+  assign counted[GROUPS-1][3] = s4_valid & s4_reserved;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [3:0] bits;
+    assign bits = counted[g];
+    assign group_at_least[g][0] = 1'b1;
+    assign group_at_least[g][1] = |bits;
+    assign group_at_least[g][2] = ((bits[0] | bits[1]) & (bits[2] | bits[3]))
+                                | (bits[0] & bits[1]) | (bits[2] & bits[3]);
+    assign group_at_least[g][3] = (bits[0] & bits[1] & (bits[2] | bits[3]))
+                                | (bits[2] & bits[3] & (bits[0] | bits[1]));
+    assign group_at_least[g][4] = &bits;
+  end
 
   always_comb begin
-    used_count = '0;
-    for (int e = 0; e < STORE; e++) begin
-      used_count = used_count + COUNT_BITS'(entry_used[e]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      used_count = used_count + COUNT_BITS'(in_flight[i]);
+    at_least = '0;
+    at_least[4:0] = group_at_least[0];
+    for (int g = 1; g < GROUPS; g++) begin
+      logic [LIMIT:0] sum;
+      sum = '0;
+      for (int k = 0; k <= LIMIT; k++) begin
+        for (int i = 0; i <= 4; i++) begin
+          if (i <= k) begin
+            sum[k] = sum[k] | (at_least[k - i] & group_at_least[g][i]);
+          end
+        end
+      end
+      at_least = sum;
     end
   end
 
@@ -380,9 +356,9 @@ module dd_lane #(
       room_two   <= 1'b1;
       room_three <= 1'b1;
     end else begin
-      room_one   <= used_count < COUNT_BITS'(STORE);
-      room_two   <= used_count < COUNT_BITS'(STORE - 1);
-      room_three <= used_count < COUNT_BITS'(STORE - 2);
+      room_one   <= ~at_least[STORE];
+      room_two   <= ~at_least[STORE - 1];
+      room_three <= ~at_least[STORE - 2];
     end
   end
 
@@ -393,15 +369,24 @@ module dd_lane #(
                                  | (s2_valid & (s2_tag == head_tag))
                                  | (s3_valid & (s3_tag == head_tag))
                                  | (s4_valid & (s4_tag == head_tag)));
-  assign idle = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid
-              & (entry_used == '0) & (record_pending == '0);
+  assign idle = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & (entry_used == '0);
 
   // CHECKS
-  // Cycles since the grant, carried along with each read.
-  logic [3:0] s1_age;
-  logic [3:0] s2_age;
-  logic [3:0] s3_age;
-  logic [3:0] s4_age;
+  // Tag and quality of the loaded reference and the cycles since the grant
+  // of each read, for the assertions only.
+  logic [TAG_BITS-1:0] reference_tag;
+  logic [5:0]          reference_quality;
+  logic [3:0]          s1_age;
+  logic [3:0]          s2_age;
+  logic [3:0]          s3_age;
+  logic [3:0]          s4_age;
+
+  always_ff @(posedge lane_clk) begin
+    if (load_now) begin
+      reference_tag     <= s1_tag;
+      reference_quality <= candidate_quality;
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     s1_age <= 4'd2;
@@ -410,6 +395,12 @@ module dd_lane #(
     s4_age <= s3_age + 4'd1;
   end
 
+  // The stub word of a new reference is written at least two cycles after
+  // the last compare of the previous one (grant g+5 against g+3).
+  stub_write_margin: assert property (@(posedge clk) disable iff (!rst_int_n)
+    load_now |-> !(s2_valid && s2_tag != s1_tag) && !(s3_valid && s3_tag != s1_tag));
+  compare_own_reference: assert property (@(posedge clk) disable iff (!rst_int_n)
+    s2_valid |-> s2_tag == reference_tag);
   reference_outranks: assert property (@(posedge clk) disable iff (!rst_int_n)
     s2_valid |-> reference_quality >= s2_quality);
   read_to_decision: assert property (@(posedge clk) disable iff (!rst_int_n)

@@ -1,9 +1,9 @@
-// Commit queue in rank order, loser marking, stub fold and the output word stream.
+// Commit ring in rank order, loser marking, stub fold with re-reads and the output word stream.
 module dd_merge #(
-  parameter int LANES = 8,
-  parameter int QUEUE = 16,
-  parameter int TAG_BITS = 4,
-  parameter int LANE_BITS = 3
+  parameter int LANES = 10,
+  parameter int QUEUE = 30,
+  parameter int TAG_BITS = 5,
+  parameter int LANE_BITS = 4
 ) (
   input  logic                              clk,
   input  logic                              rst_int_n,
@@ -37,12 +37,17 @@ module dd_merge #(
   input  logic [LANES-1:0]                  entry_valid,
   input  logic [LANES-1:0][9:0]             entry_slot,
   input  logic [LANES-1:0][5:0]             entry_quality,
-  input  logic [LANES-1:0][59:0]            entry_stub,
+  input  logic [LANES-1:0][5:0]             entry_present,
   output logic [LANES-1:0]                  entry_take,
-  input  logic [LANES-1:0]                  record_valid,
-  input  logic [LANES-1:0][TAG_BITS-1:0]    record_tag,
-  input  logic [LANES-1:0][123:0]           record_data,
-  output logic [LANES-1:0]                  record_take,
+
+  input  logic                              load_valid,
+  input  logic [TAG_BITS-1:0]               load_tag,
+  input  logic [123:0]                      load_record,
+
+  output logic                              reread_valid,
+  output logic [9:0]                        reread_slot,
+  input  logic                              reread_taken,
+  input  logic [59:0]                       reread_stub,
 
   output logic                              loser_valid,
   output logic [9:0]                        loser_slot,
@@ -54,31 +59,32 @@ module dd_merge #(
   output logic [127:0]                      out_data
 );
 
-  // COMMIT QUEUE
+  // COMMIT RING
   // References are allocated in rank order and leave from the head, so the
-  // queue is a ring and a tag is a position in it. A cancelled entry stays
+  // queue is a ring and a tag is a place in it. A cancelled place stays
   // until it reaches the head, so the ring has more places than the queue
-  // holds references. Two cancelled entries can leave in one cycle.
+  // holds references. Two cancelled places can leave in one cycle, except
+  // in the cycle of a commit, whose loser may be the place after them. The
+  // records are stored inverted, because the kit's flops have an inverted
+  // output alone and the record is passed on unchanged.
   localparam int RING = 1 << TAG_BITS;
   localparam int COUNT_BITS = TAG_BITS + 1;
 
   logic [RING-1:0]       used;
   logic [RING-1:0]       dead;
   logic [RING-1:0]       has_record;
-  logic [LANES-1:0]      queue_lane [RING];   // one-hot
-  logic [9:0]            queue_slot [RING];
-  logic [123:0]          queue_record [RING];
+  logic [9:0]            place_slot [RING];
+  logic [123:0]          place_record_n [RING];
   logic [TAG_BITS-1:0]   head;
   logic [RING-1:0]       head_onehot;
   logic [RING-1:0]       next_onehot;
   logic [TAG_BITS-1:0]   tail;
-  logic [COUNT_BITS-1:0] count;      // ring places in use
+  logic [COUNT_BITS-1:0] count;      // places in use
   logic [COUNT_BITS-1:0] count_next;
   logic                  filled;     // count is not zero
   logic [COUNT_BITS-1:0] live;       // references not yet cancelled
-  logic [LANES-1:0]      lane_onehot;
-  logic                  head_lost;  // the head became a loser in the last commit
   logic                  head_live;
+  logic                  head_lost;  // the head became a loser in the last commit
   logic                  retire;
   logic                  retire_two;
   logic                  emit;
@@ -90,43 +96,55 @@ module dd_merge #(
   assign next_onehot = {head_onehot[RING-2:0], head_onehot[RING-1]};
   assign head_live = head_valid & ~|(head_onehot & dead) & ~head_lost;
 
-  // The head is also kept one-hot, which selects its entry with one AND-OR
-  // level and keeps the pointer's fanout per entry.
-  always_comb begin
-    lane_onehot = '0;
-    for (int e = 0; e < RING; e++) begin
-      lane_onehot = lane_onehot | (head_onehot[e] ? queue_lane[e] : '0);
-    end
-  end
-
   assign free_tag = tail;
   assign queue_full = (live == COUNT_BITS'(QUEUE)) | (count == COUNT_BITS'(RING));
   assign retire = emit | (head_valid & ~head_live);
   assign retire_two = retire & (count >= COUNT_BITS'(2)) & |(next_onehot & dead) & ~candidate_valid;
 
   // COMMIT CANDIDATE
-  // A final decision of the oldest reference goes first, a provisional entry
-  // of the same lane waits for the next cycle. The candidate is registered
-  // before its committed loser bit is looked up.
-  logic        select_valid;
+  // Only the lane of the oldest reference shows decisions or entries with
+  // its tag. A final decision goes first, and a provisional entry of the
+  // same lane waits for the next cycle. The candidate is registered before
+  // its committed loser bit is looked up.
   logic [LANES-1:0] take_final;
   logic [LANES-1:0] take_entry;
-  logic [9:0]  select_slot;
-  logic [5:0]  select_quality;
-  logic [59:0] select_stub;
-  logic [9:0]  candidate_slot;
-  logic [31:0] candidate_high;    // slot bits [9:5], one-hot
-  logic [31:0] candidate_low;     // slot bits [4:0], one-hot
-  logic [5:0]  candidate_quality;
-  logic [59:0] candidate_stub;
+  logic             select_valid;
+  logic             select_final;
+  logic [9:0]       select_slot;
+  logic [5:0]       select_quality;
+  logic [59:0]      select_stub;
+  logic [5:0]       select_present;
+  logic             candidate_final;
+  logic [9:0]       candidate_slot;
+  logic [31:0]      candidate_high;    // slot bits [9:5], one-hot
+  logic [31:0]      candidate_low;     // slot bits [4:0], one-hot
+  logic [5:0]       candidate_quality;
+  logic [59:0]      candidate_stub;
+  logic [5:0]       candidate_entry_present;
 
   for (genvar l = 0; l < LANES; l++) begin : g_take
-    assign take_final[l] = lane_onehot[l] & final_valid[l];
-    assign take_entry[l] = lane_onehot[l] & ~final_valid[l] & entry_valid[l];
+    assign take_final[l] = final_valid[l];
+    assign take_entry[l] = ~final_valid[l] & entry_valid[l];
     assign entry_take[l] = head_live & take_entry[l];
   end
 
   assign select_valid = head_live & |(take_final | take_entry);
+  assign select_final = |take_final;
+
+  always_comb begin
+    select_slot = '0;
+    select_quality = '0;
+    select_stub = '0;
+    select_present = '0;
+    for (int l = 0; l < LANES; l++) begin
+      select_slot = select_slot | (take_final[l] ? final_slot[l] : '0)
+                  | (take_entry[l] ? entry_slot[l] : '0);
+      select_quality = select_quality | (take_final[l] ? final_quality[l] : '0)
+                     | (take_entry[l] ? entry_quality[l] : '0);
+      select_stub = select_stub | (take_final[l] ? final_stub[l] : '0);
+      select_present = select_present | (take_entry[l] ? entry_present[l] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_int_n || swap) begin
@@ -136,24 +154,14 @@ module dd_merge #(
     end
   end
 
-  always_comb begin
-    select_slot = '0;
-    select_quality = '0;
-    select_stub = '0;
-    for (int l = 0; l < LANES; l++) begin
-      select_slot = select_slot | (take_final[l] ? final_slot[l] : '0) | (take_entry[l] ? entry_slot[l] : '0);
-      select_quality = select_quality | (take_final[l] ? final_quality[l] : '0)
-                     | (take_entry[l] ? entry_quality[l] : '0);
-      select_stub = select_stub | (take_final[l] ? final_stub[l] : '0) | (take_entry[l] ? entry_stub[l] : '0);
-    end
-  end
-
   // The slot is also registered as two one-hot halves for the lookup.
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      candidate_slot    <= select_slot;
-      candidate_quality <= select_quality;
-      candidate_stub    <= select_stub;
+      candidate_final         <= select_final;
+      candidate_slot          <= select_slot;
+      candidate_quality       <= select_quality;
+      candidate_stub          <= select_stub;
+      candidate_entry_present <= select_present;
       for (int i = 0; i < 32; i++) begin
         candidate_high[i] <= select_slot[9:5] == 5'(i);
         candidate_low[i]  <= select_slot[4:0] == 5'(i);
@@ -162,25 +170,27 @@ module dd_merge #(
   end
 
   // COMMITTED LOSER BITS
-  logic [1023:0] committed;
-  logic          already;
-  logic          commit;
-  logic [1023:0] commit_onehot;
-  logic [1023:0] candidate_onehot;
+  // Setting a bit that is already set changes nothing, so the rows are
+  // written without waiting for the lookup.
+  logic [31:0] committed [32];
+  logic [31:0] row_hit;
+  logic        already;
+  logic        commit;
 
-  for (genvar s = 0; s < 1024; s++) begin : g_candidate
-    assign candidate_onehot[s] = candidate_high[s / 32] & candidate_low[s % 32];
+  for (genvar i = 0; i < 32; i++) begin : g_row
+    assign row_hit[i] = |(committed[i] & candidate_low);
   end
 
-  assign already = |(committed & candidate_onehot);
+  assign already = |(candidate_high & row_hit);
   assign commit = candidate_valid & ~already;
-  assign commit_onehot = commit ? candidate_onehot : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_int_n || swap) begin
-      committed <= '0;
-    end else begin
-      committed <= committed | commit_onehot;
+    for (int i = 0; i < 32; i++) begin
+      if (!rst_int_n || swap) begin
+        committed[i] <= '0;
+      end else if (candidate_valid && candidate_high[i]) begin
+        committed[i] <= committed[i] | candidate_low;
+      end
     end
   end
 
@@ -201,12 +211,12 @@ module dd_merge #(
   // CANCEL
   // A reference that has just become a committed loser is searched for in
   // the cycle of the loser broadcast. The scheduler assigns no slot that is
-  // broadcast in the same cycle, so every victim is already in the queue.
+  // broadcast in the same cycle, so every victim is already in the ring.
   logic [RING-1:0]     victim;
   logic [TAG_BITS-1:0] victim_tag;
 
   for (genvar e = 0; e < RING; e++) begin : g_victim
-    assign victim[e] = loser_valid & used[e] & ~dead[e] & (queue_slot[e] == loser_slot);
+    assign victim[e] = loser_valid & used[e] & ~dead[e] & (place_slot[e] == loser_slot);
   end
 
   assign cancel_now = victim != '0;
@@ -232,16 +242,16 @@ module dd_merge #(
     end
   end
 
-  // The entry behind the head is checked at commit already. A head that
-  // leaves in the same cycle would otherwise hand over to its own loser a
-  // cycle before the search above marks it.
-  logic       next_lost;
+  // The place behind the head is checked at commit already. A head that
+  // leaves in the cycle of its last commit would otherwise hand over to its
+  // own loser a cycle before the search above marks it.
   logic [9:0] next_slot;
+  logic       next_lost;
 
   always_comb begin
     next_slot = '0;
     for (int e = 0; e < RING; e++) begin
-      next_slot = next_slot | (next_onehot[e] ? queue_slot[e] : '0);
+      next_slot = next_slot | (next_onehot[e] ? place_slot[e] : '0);
     end
   end
 
@@ -255,147 +265,263 @@ module dd_merge #(
     end
   end
 
+  // REFERENCE LOAD
+  // The tag comes with the bank access and the record from the crossbar a
+  // cycle later. The record is registered first and written into its place
+  // in the next cycle. A cancel drops the load at whichever stage it is.
+  logic                load_stage_valid;
+  logic [TAG_BITS-1:0] load_stage_tag;
+  logic                record_valid;
+  logic [TAG_BITS-1:0] record_tag;
+  logic [123:0]        record_data;
+  logic                record_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      load_stage_valid <= 1'b0;
+      record_valid     <= 1'b0;
+    end else begin
+      load_stage_valid <= load_valid & ~(cancel_valid & (load_tag == cancel_tag));
+      record_valid     <= load_stage_valid & ~(cancel_valid & (load_stage_tag == cancel_tag));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      load_stage_tag <= load_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_stage_valid) begin
+      record_tag  <= load_stage_tag;
+      record_data <= load_record;
+    end
+  end
+
+  assign record_write = record_valid & ~(cancel_valid & (record_tag == cancel_tag));
+
+  // HEAD RECORD
+  // The empty layers of the head's own stubs are registered for the fold.
+  // The first loser of a reference commits at least three cycles after its
+  // record reached the ring, and the head never changes while it commits.
+  logic [123:0] head_record;
+  logic         head_has_record;
+  logic [5:0]   head_empty;
+
+  always_comb begin
+    head_record = '0;
+    for (int e = 0; e < RING; e++) begin
+      head_record = head_record | (head_onehot[e] ? ~place_record_n[e] : '0);
+    end
+  end
+
+  assign head_has_record = |(head_onehot & has_record);
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < 6; layer++) begin
+      head_empty[layer] <= head_record[64 + 10 * layer +: 10] == 10'h3FF;
+    end
+  end
+
+  // HEAD STATE
+  // The head is drained when no decision or entry of it can still come: it
+  // has left its lane and no read of it is in flight. It is settled once its
+  // last loser has been looked up as well. A candidate is quiet when it
+  // cannot leave a layer without its stub word (a final decision, or an
+  // entry without a stub in an empty layer of the head).
+  logic head_drained;
+  logic head_settled;
+  logic candidate_quiet;
+
+  assign head_drained = head_live & head_has_record & ~|(head_onehot & in_lane)
+                      & ~|lane_head_busy & ~|lane_head_entries;
+  assign head_settled = head_drained & ~candidate_valid;
+  assign candidate_quiet = candidate_final | ((candidate_entry_present & head_empty) == '0);
+
   // FOLD
-  // Best loser stub per layer of the oldest reference, keyed by quality,
-  // then lower bucket index, then lower position.
+  // Best loser per empty layer of the head, keyed by quality, then lower
+  // bucket index, then lower position. The key holds the inverted slot. A
+  // final decision brings its stub word, a provisional entry only its
+  // stub-present bits, so its layers are re-read once the head is settled.
   logic [5:0]  fold_valid;
+  logic [5:0]  fold_known;   // stub word of the winner is held
+  logic [5:0]  fold_asked;   // re-read requested
   logic [15:0] fold_key [6];
-  logic [9:0]  fold_stub [6];
+  logic [9:0]  fold_stub_n [6];  // stored inverted
   logic [15:0] candidate_key;
-  logic [5:0]  better;
+  logic [5:0]  candidate_present;
   logic [5:0]  fold_take;
-  logic [5:0]  view_valid;
-  logic [9:0]  view_stub [6];
+  logic [5:0]  arrive_fill;
+  logic [59:0] arrive_stub;
 
   assign candidate_key = {candidate_quality, ~candidate_slot};
 
-  // The survivor may leave in the cycle of its last commit, so the word is
-  // built from the fold as it stands after that commit.
   for (genvar layer = 0; layer < 6; layer++) begin : g_fold
-    assign better[layer] = (candidate_stub[10 * layer +: 10] != 10'h3FF)
-                         & (~fold_valid[layer] | (candidate_key > fold_key[layer]));
-    assign fold_take[layer] = commit & better[layer];
-    assign view_valid[layer] = fold_valid[layer] | fold_take[layer];
-    assign view_stub[layer] = fold_take[layer] ? candidate_stub[10 * layer +: 10] : fold_stub[layer];
+    logic better;
+
+    assign candidate_present[layer] = candidate_final ? (candidate_stub[10 * layer +: 10] != 10'h3FF)
+                                                      : candidate_entry_present[layer];
+    assign better = candidate_present[layer] & head_empty[layer]
+                  & (~fold_valid[layer] | (candidate_key > fold_key[layer]));
+    assign fold_take[layer] = commit & better;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_int_n || emit) begin
       fold_valid <= '0;
     end else begin
-      fold_valid <= view_valid;
+      fold_valid <= fold_valid | fold_take;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 6; layer++) begin
       if (fold_take[layer]) begin
-        fold_key[layer]  <= candidate_key;
-        fold_stub[layer] <= candidate_stub[10 * layer +: 10];
+        fold_key[layer]    <= candidate_key;
+        fold_stub_n[layer] <= ~candidate_stub[10 * layer +: 10];
+        fold_known[layer]  <= candidate_final;
+      end else if (arrive_fill[layer]) begin
+        fold_stub_n[layer] <= ~arrive_stub[10 * layer +: 10];
+        fold_known[layer]  <= 1'b1;
       end
     end
   end
 
-  // SURVIVOR RECORD
-  logic [123:0] head_record;
-  logic [59:0]  merged_stub;
-  logic         head_has_record;
-  logic         head_done;
+  // RE-READS
+  // One request per distinct winner slot whose stub word is unknown. The
+  // request covers every layer won by that slot. It is held until the
+  // scheduler takes it, and its word arrives two cycles after that.
+  logic [5:0] wanted;
+  logic [5:0] wanted_first;
+  logic [9:0] pick_slot;
+  logic [5:0] pick_layers;
+  logic       issue;
+  logic [5:0] reread_layers;
+  logic       flight_valid [2];
+  logic [5:0] flight_layers [2];
+  logic       arrive_valid;
+  logic [5:0] arrive_layers;
 
-  always_comb begin
-    head_record = '0;
-    for (int e = 0; e < RING; e++) begin
-      head_record = head_record | (head_onehot[e] ? queue_record[e] : '0);
-    end
-  end
+  assign wanted = fold_valid & ~fold_known & ~fold_asked;
 
-  assign head_has_record = |(head_onehot & has_record);
-
-  for (genvar layer = 0; layer < 6; layer++) begin : g_merged
-    logic [9:0] own;
-    assign own = head_record[64 + 10 * layer +: 10];
-    assign merged_stub[10 * layer +: 10] = ((own == 10'h3FF) && view_valid[layer]) ? view_stub[layer] : own;
-  end
-
-  assign head_done = head_live & head_has_record & ~|(head_onehot & in_lane)
-                   & ~|(lane_onehot & (lane_head_busy | lane_head_entries));
-
-  // RECORD COLLECTION
-  logic [LANES-1:0]    record_first;
-  logic [TAG_BITS-1:0] collect_tag;
-  logic [123:0]        collect_data;
-
-  dd_first_one #(.WIDTH(LANES)) u_collect (
-    .bits  (record_valid),
-    .first (record_first)
+  dd_first_one #(.WIDTH(6)) u_wanted (
+    .bits  (wanted),
+    .first (wanted_first)
   );
 
-  assign record_take = record_first;
-
   always_comb begin
-    collect_tag = '0;
-    collect_data = '0;
-    for (int l = 0; l < LANES; l++) begin
-      collect_tag = collect_tag | (record_first[l] ? record_tag[l] : '0);
-      collect_data = collect_data | (record_first[l] ? record_data[l] : '0);
+    pick_slot = '0;
+    for (int layer = 0; layer < 6; layer++) begin
+      pick_slot = pick_slot | (wanted_first[layer] ? ~fold_key[layer][9:0] : '0);
     end
   end
 
-  // OUTPUT BUFFER
-  // Two words, as the commit may run two words ahead of the output buffer.
-  logic [127:0] buffer_data [2];
-  logic [1:0]   buffer_last;
-  logic [1:0]   buffer_count;
-  logic         buffer_write_ptr;
-  logic         buffer_read_ptr;
-  logic         pop;
-  logic         push;
-  logic         room;
-  logic [127:0] push_data;
-  logic         push_last;
+  for (genvar layer = 0; layer < 6; layer++) begin : g_pick
+    assign pick_layers[layer] = wanted[layer] & (~fold_key[layer][9:0] == pick_slot);
+  end
 
-  assign out_valid = buffer_count != 2'd0;
-  assign out_data = buffer_data[buffer_read_ptr];
-  assign pop = out_valid & out_ready;
-  assign room = (buffer_count != 2'd2) | pop;
+  assign issue = head_settled & (wanted != '0) & (~reread_valid | reread_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n || emit) begin
+      fold_asked <= '0;
+    end else begin
+      fold_asked <= fold_asked | (issue ? pick_layers : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
-      buffer_count     <= '0;
-      buffer_write_ptr <= 1'b0;
-      buffer_read_ptr  <= 1'b0;
+      reread_valid    <= 1'b0;
+      flight_valid[0] <= 1'b0;
+      flight_valid[1] <= 1'b0;
+      arrive_valid    <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(push) - 2'(pop);
-      if (push) begin
-        buffer_write_ptr <= ~buffer_write_ptr;
-      end
-      if (pop) begin
-        buffer_read_ptr <= ~buffer_read_ptr;
-      end
+      reread_valid    <= issue | (reread_valid & ~reread_taken);
+      flight_valid[0] <= reread_valid & reread_taken;
+      flight_valid[1] <= flight_valid[0];
+      arrive_valid    <= flight_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      reread_slot   <= pick_slot;
+      reread_layers <= pick_layers;
+    end
+    if (reread_valid & reread_taken) begin
+      flight_layers[0] <= reread_layers;
+    end
+    if (flight_valid[0]) begin
+      flight_layers[1] <= flight_layers[0];
+    end
+    if (flight_valid[1]) begin
+      arrive_layers <= flight_layers[1];
+      arrive_stub   <= reread_stub;
+    end
+  end
+
+  assign arrive_fill = arrive_valid ? arrive_layers : '0;
+
+  // SURVIVOR RECORD
+  // The word may leave in the cycle in which the last re-read arrives, or
+  // in the cycle of the last commit when that commit is quiet and no layer
+  // waits for a re-read. The commit only selects the candidate's stubs at
+  // the end, so the decision to leave does not wait for the lookup.
+  logic [59:0] merged_stub;
+  logic [5:0]  unknown;
+  logic        rereads_idle;
+  logic        head_done;
+
+  for (genvar layer = 0; layer < 6; layer++) begin : g_merged
+    logic [9:0] folded;
+    logic [9:0] kept;
+    assign folded = arrive_fill[layer] ? arrive_stub[10 * layer +: 10] : ~fold_stub_n[layer];
+    assign kept = fold_valid[layer] ? folded : head_record[64 + 10 * layer +: 10];
+    assign merged_stub[10 * layer +: 10] = fold_take[layer] ? candidate_stub[10 * layer +: 10] : kept;
+  end
+
+  assign unknown = fold_valid & ~fold_known & ~arrive_fill;
+  assign rereads_idle = ~reread_valid & ~flight_valid[0] & ~flight_valid[1];
+  assign head_done = head_drained & (unknown == '0) & rereads_idle & (~candidate_valid | candidate_quiet);
+
+  // OUTPUT BUFFER
+  // The header goes in at the swap, when the buffer is always empty because
+  // the previous trailer has left. The word is stored inverted, as the
+  // ring records are.
+  logic [127:0] buffer_word_n;
+  logic         buffer_valid;
+  logic         buffer_last;
+  logic         pop;
+  logic         room;
+  logic         push;
+  logic         push_last;
+  logic [127:0] push_data;
+
+  assign out_valid = buffer_valid;
+  assign out_data = ~buffer_word_n;
+  assign pop = buffer_valid & out_ready;
+  assign room = ~buffer_valid | pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      buffer_valid <= 1'b0;
+    end else begin
+      buffer_valid <= push | (buffer_valid & ~pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      buffer_data[buffer_write_ptr] <= push_data;
-      buffer_last[buffer_write_ptr] <= push_last;
+      buffer_word_n <= ~push_data;
+      buffer_last   <= push_last;
     end
   end
 
   // EVENT SEQUENCE
-  // The header word is captured at the swap, so the binner may open the next
-  // event at once.
-  logic [127:0] header;
-
-  always_ff @(posedge clk) begin
-    if (swap) begin
-      header <= fill_header;
-    end
-  end
-
   typedef enum logic [1:0] {
     IDLE,
-    HEADER,
     RUN,
     TRAILER
   } phase_t;
@@ -407,7 +533,7 @@ module dd_merge #(
 
   assign finished = walk_done & ~head_valid & schedule_idle & (&lane_idle) & ~candidate_valid;
   assign emit = (phase == RUN) & head_done & room;
-  assign trailer_sent = pop & buffer_last[buffer_read_ptr];
+  assign trailer_sent = pop & buffer_last;
   assign compare_idle = phase == IDLE;
 
   always_comb begin
@@ -415,9 +541,9 @@ module dd_merge #(
     push_last = 1'b0;
     push_data = {4'd0, merged_stub, head_record[63:0]};
     case (phase)
-      HEADER: begin
-        push = room;
-        push_data = header;
+      IDLE: begin
+        push = swap;
+        push_data = fill_header;
       end
       RUN: begin
         push = emit | (finished & room);
@@ -427,6 +553,7 @@ module dd_merge #(
         end
       end
       default: begin
+        push = 1'b0;
       end
     endcase
   end
@@ -439,13 +566,8 @@ module dd_merge #(
       case (phase)
         IDLE: begin
           if (swap) begin
-            phase     <= HEADER;
+            phase     <= RUN;
             survivors <= '0;
-          end
-        end
-        HEADER: begin
-          if (room) begin
-            phase <= RUN;
           end
         end
         RUN: begin
@@ -455,7 +577,7 @@ module dd_merge #(
             phase <= TRAILER;
           end
         end
-        TRAILER: begin
+        default: begin
           if (trailer_sent) begin
             phase <= IDLE;
           end
@@ -464,29 +586,67 @@ module dd_merge #(
     end
   end
 
-  // QUEUE UPDATE
+  // RING UPDATE
   // Every outcome of the counts is prepared from the registers, and the
-  // late retire and emit only select one.
+  // late retire and emit only select one. A cancelled reference leaves the
+  // live count with the registered cancel, a cycle after its place is
+  // marked, which only holds off an assignment for that cycle.
   logic [1:0]            leaving;
   logic [1:0]            leaving_live;
+  logic [COUNT_BITS-1:0] count_up;
+  logic [COUNT_BITS-1:0] count_down;
+  logic [COUNT_BITS-1:0] count_down_two;
+  logic [COUNT_BITS-1:0] live_up;
+  logic [COUNT_BITS-1:0] live_down;
+  logic [COUNT_BITS-1:0] live_down_two;
+  logic                  count_one;
+  logic                  count_two;
+  logic                  filled_next;
   logic [COUNT_BITS-1:0] live_next;
+  logic [TAG_BITS-1:0]   head_up;
+  logic [TAG_BITS-1:0]   head_up_two;
 
   assign leaving = {retire_two, retire & ~retire_two};
-  assign leaving_live = {emit & cancel_now, emit ^ cancel_now};
+  assign leaving_live = {emit & cancel_valid, emit ^ cancel_valid};
+  assign count_up = count + COUNT_BITS'(1);
+  assign count_down = count - COUNT_BITS'(1);
+  assign count_down_two = count - COUNT_BITS'(2);
+  assign live_up = live + COUNT_BITS'(1);
+  assign live_down = live - COUNT_BITS'(1);
+  assign live_down_two = live - COUNT_BITS'(2);
+  assign count_one = count == COUNT_BITS'(1);
+  assign count_two = count == COUNT_BITS'(2);
+  assign head_up = head + TAG_BITS'(1);
+  assign head_up_two = head + TAG_BITS'(2);
 
   always_comb begin
     case ({assign_valid, leaving})
-      3'b001:  count_next = count - COUNT_BITS'(1);
-      3'b010:  count_next = count - COUNT_BITS'(2);
-      3'b100:  count_next = count + COUNT_BITS'(1);
-      3'b110:  count_next = count - COUNT_BITS'(1);
-      default: count_next = count;
+      3'b001: begin
+        count_next  = count_down;
+        filled_next = ~count_one;
+      end
+      3'b010: begin
+        count_next  = count_down_two;
+        filled_next = ~count_two;
+      end
+      3'b100: begin
+        count_next  = count_up;
+        filled_next = 1'b1;
+      end
+      3'b110: begin
+        count_next  = count_down;
+        filled_next = ~count_one;
+      end
+      default: begin
+        count_next  = count;
+        filled_next = filled;
+      end
     endcase
     case ({assign_valid, leaving_live})
-      3'b001:  live_next = live - COUNT_BITS'(1);
-      3'b010:  live_next = live - COUNT_BITS'(2);
-      3'b100:  live_next = live + COUNT_BITS'(1);
-      3'b110:  live_next = live - COUNT_BITS'(1);
+      3'b001:  live_next = live_down;
+      3'b010:  live_next = live_down_two;
+      3'b100:  live_next = live_up;
+      3'b110:  live_next = live_down;
       default: live_next = live;
     endcase
   end
@@ -501,15 +661,16 @@ module dd_merge #(
       live        <= '0;
     end else begin
       count  <= count_next;
-      filled <= count_next != '0;
+      filled <= filled_next;
       live   <= live_next;
       if (assign_valid) begin
         tail <= tail + TAG_BITS'(1);
       end
-      head <= head + TAG_BITS'(retire) + TAG_BITS'(retire_two);
       if (retire_two) begin
+        head        <= head_up_two;
         head_onehot <= {next_onehot[RING-2:0], next_onehot[RING-1]};
       end else if (retire) begin
+        head        <= head_up;
         head_onehot <= next_onehot;
       end
     end
@@ -533,7 +694,7 @@ module dd_merge #(
           if (victim[e]) begin
             dead[e] <= 1'b1;
           end
-          if (record_valid != '0 && collect_tag == TAG_BITS'(e) && used[e]) begin
+          if (record_write && (record_tag == TAG_BITS'(e)) && used[e]) begin
             has_record[e] <= 1'b1;
           end
         end
@@ -544,23 +705,54 @@ module dd_merge #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < RING; e++) begin
       if (assign_valid && (assign_tag == TAG_BITS'(e))) begin
-        for (int l = 0; l < LANES; l++) begin
-          queue_lane[e][l] <= assign_lane == LANE_BITS'(l);
-        end
-        queue_slot[e] <= assign_slot;
+        place_slot[e] <= assign_slot;
       end
-      if (record_valid != '0 && collect_tag == TAG_BITS'(e)) begin
-        queue_record[e] <= collect_data;
+      if (record_write && (record_tag == TAG_BITS'(e))) begin
+        place_record_n[e] <= ~record_data;
       end
     end
   end
 
   // CHECKS
+  // The lane of each place is kept for the assertions only.
+  logic [LANE_BITS-1:0] place_lane [RING];
+  logic [LANES-1:0]     head_lane;
+  logic                 head_empty_valid;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RING; e++) begin
+      if (assign_valid && (assign_tag == TAG_BITS'(e))) begin
+        place_lane[e] <= assign_lane;
+      end
+    end
+  end
+
+  always_comb begin
+    head_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      head_lane[l] = place_lane[head] == LANE_BITS'(l);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      head_empty_valid <= 1'b0;
+    end else begin
+      head_empty_valid <= head_has_record & ~retire;
+    end
+  end
+
   one_victim_per_cycle: assert property (@(posedge clk) disable iff (!rst_int_n)
     $onehot0(victim));
-  allocate_free_entry: assert property (@(posedge clk) disable iff (!rst_int_n)
+  allocate_free_place: assert property (@(posedge clk) disable iff (!rst_int_n)
     assign_valid |-> !used[assign_tag]);
-  header_before_survivors: assert property (@(posedge clk) disable iff (!rst_int_n)
-    emit |-> phase == RUN);
+  head_from_own_lane: assert property (@(posedge clk) disable iff (!rst_int_n)
+    head_live |-> ((take_final | take_entry) & ~head_lane) == '0);
+  commit_holds_head: assert property (@(posedge clk) disable iff (!rst_int_n)
+    candidate_valid |-> head_empty_valid && (!retire || emit));
+  header_into_empty_buffer: assert property (@(posedge clk) disable iff (!rst_int_n)
+    swap |-> !buffer_valid && phase == IDLE);
+  no_reread_outside_head: assert property (@(posedge clk) disable iff (!rst_int_n)
+    retire |-> rereads_idle);
 
 endmodule

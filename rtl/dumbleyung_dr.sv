@@ -32,7 +32,7 @@ module dumbleyung_dr #(
   localparam int QUEUE = 3 * LANES;
   localparam int TAG_BITS = $clog2(QUEUE);
   localparam int LANE_BITS = $clog2(LANES);
-  localparam int STORE = 10;
+  localparam int STORE = 8;
 
   // RESET PIPELINE
   logic [1:0] rst_pipe;
@@ -118,6 +118,7 @@ module dumbleyung_dr #(
   // BINNER
   logic         compare_idle;
   logic         swap;
+  logic         fill_ready;
   logic         fill_half;
   logic         fill_valid;
   logic [2:0]   fill_bank;
@@ -152,6 +153,7 @@ module dumbleyung_dr #(
     .count_event_drop        (count_event_drop),
     .compare_idle            (compare_idle),
     .swap                    (swap),
+    .fill_ready              (fill_ready),
     .fill_half               (fill_half),
     .fill_valid              (fill_valid),
     .fill_bank               (fill_bank),
@@ -178,12 +180,15 @@ module dumbleyung_dr #(
   logic       walk_valid;
   logic [9:0] walk_slot;
   logic       walk_done;
+  logic       walk_ended;
+  logic       table_load;
 
   dd_track_table u_track_table (
     .clk           (clk),
     .rst_int_n     (rst_int_n),
     .fill_half     (fill_half),
     .swap          (swap),
+    .load          (table_load),
     .table_valid   (table_valid),
     .table_index   (table_index),
     .table_quality (table_quality),
@@ -213,17 +218,23 @@ module dumbleyung_dr #(
   logic [LANES-1:0]               room_one;
   logic [LANES-1:0]               room_two;
   logic [LANES-1:0]               room_three;
-  logic [LANES-1:0][1:0]          record_busy;
   logic [7:0]                     read_valid;
   logic [7:0][7:0]                read_addr;
   logic [LANES-1:0]               deliver_soon;
   logic [LANES-1:0]               deliver_valid;
   logic [LANES-1:0]               deliver_load;
-  logic [LANES-1:0]               deliver_register;
   logic [LANES-1:0][9:0]          deliver_slot;
   logic [LANES-1:0][TAG_BITS-1:0] deliver_tag;
   logic [LANES-1:0]               deliver_reserved;
   logic [LANES-1:0][2:0]          deliver_bank;
+  logic                           load_valid;
+  logic [TAG_BITS-1:0]            load_tag;
+  logic [2:0]                     load_bank;
+  logic                           reread_valid;
+  logic [9:0]                     reread_slot;
+  logic                           reread_taken;
+  logic                           reread_read;
+  logic [2:0]                     reread_bank;
 
   dd_sched #(
     .LANES     (LANES),
@@ -234,6 +245,7 @@ module dumbleyung_dr #(
     .clk              (clk),
     .rst_int_n        (rst_int_n),
     .swap             (swap),
+    .fill_ready       (fill_ready),
     .fill_half        (fill_half),
     .fill_counts      (fill_counts),
     .compare_counts   (compare_counts),
@@ -242,7 +254,10 @@ module dumbleyung_dr #(
     .walk_valid       (walk_valid),
     .walk_busy        (walk_busy),
     .walk_slot        (walk_slot),
+    .walk_done        (walk_done),
     .walk_room        (walk_room),
+    .table_load       (table_load),
+    .walk_ended       (walk_ended),
     .free_tag         (free_tag),
     .queue_full       (queue_full),
     .head_valid       (head_valid),
@@ -260,13 +275,19 @@ module dumbleyung_dr #(
     .room_one         (room_one),
     .room_two         (room_two),
     .room_three       (room_three),
-    .record_busy      (record_busy),
+    .reread_valid     (reread_valid),
+    .reread_slot      (reread_slot),
+    .reread_taken     (reread_taken),
+    .load_valid       (load_valid),
+    .load_tag         (load_tag),
+    .load_bank        (load_bank),
+    .reread_read      (reread_read),
+    .reread_bank      (reread_bank),
     .read_valid       (read_valid),
     .read_addr        (read_addr),
     .deliver_soon     (deliver_soon),
     .deliver_valid    (deliver_valid),
     .deliver_load     (deliver_load),
-    .deliver_register (deliver_register),
     .deliver_slot     (deliver_slot),
     .deliver_tag      (deliver_tag),
     .deliver_reserved (deliver_reserved),
@@ -294,15 +315,25 @@ module dumbleyung_dr #(
   end
 
   // CROSSBAR
-  logic [LANES-1:0][123:0] record;
+  logic [LANES-1:0][59:0] candidate_stub;
+  logic [LANES-1:0][5:0]  candidate_quality;
+  logic [123:0]           load_record;
+  logic [59:0]            reread_stub;
 
   dd_xbar #(.LANES(LANES)) u_xbar (
-    .clk           (clk),
-    .deliver_valid (deliver_valid),
-    .deliver_bank  (deliver_bank),
-    .read_param    (read_param),
-    .read_stub     (read_stub),
-    .record        (record)
+    .clk               (clk),
+    .deliver_valid     (deliver_valid),
+    .deliver_bank      (deliver_bank),
+    .load_valid        (load_valid),
+    .load_bank         (load_bank),
+    .reread_read       (reread_read),
+    .reread_bank       (reread_bank),
+    .read_param        (read_param),
+    .read_stub         (read_stub),
+    .candidate_stub    (candidate_stub),
+    .candidate_quality (candidate_quality),
+    .load_record       (load_record),
+    .reread_stub       (reread_stub)
   );
 
   // LANES
@@ -316,54 +347,45 @@ module dumbleyung_dr #(
   logic [LANES-1:0]               entry_valid;
   logic [LANES-1:0][9:0]          entry_slot;
   logic [LANES-1:0][5:0]          entry_quality;
-  logic [LANES-1:0][59:0]         entry_stub;
+  logic [LANES-1:0][5:0]          entry_present;
   logic [LANES-1:0]               entry_take;
-  logic [LANES-1:0]               record_valid;
-  logic [LANES-1:0][TAG_BITS-1:0] record_tag;
-  logic [LANES-1:0][123:0]        record_data;
-  logic [LANES-1:0]               record_take;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     dd_lane #(
       .STORE    (STORE),
       .TAG_BITS (TAG_BITS)
     ) u_lane (
-      .clk              (clk),
-      .rst_int_n        (rst_int_n),
-      .scan_en          (scan_en),
-      .deliver_soon     (deliver_soon[l]),
-      .deliver_valid    (deliver_valid[l]),
-      .deliver_load     (deliver_load[l]),
-      .deliver_register (deliver_register[l]),
-      .deliver_slot     (deliver_slot[l]),
-      .deliver_tag      (deliver_tag[l]),
-      .deliver_reserved (deliver_reserved[l]),
-      .record           (record[l]),
-      .threshold        (compare_threshold),
-      .head_valid       (head_valid),
-      .head_tag         (head_tag),
-      .cancel_valid     (cancel_valid),
-      .cancel_tag       (cancel_tag),
-      .room_one         (room_one[l]),
-      .room_two         (room_two[l]),
-      .room_three       (room_three[l]),
-      .head_busy        (lane_head_busy[l]),
-      .head_entries     (lane_head_entries[l]),
-      .idle             (lane_idle[l]),
-      .final_valid      (final_valid[l]),
-      .final_slot       (final_slot[l]),
-      .final_quality    (final_quality[l]),
-      .final_stub       (final_stub[l]),
-      .entry_valid      (entry_valid[l]),
-      .entry_slot       (entry_slot[l]),
-      .entry_quality    (entry_quality[l]),
-      .entry_stub       (entry_stub[l]),
-      .entry_take       (entry_take[l]),
-      .record_busy      (record_busy[l]),
-      .record_valid     (record_valid[l]),
-      .record_tag       (record_tag[l]),
-      .record_data      (record_data[l]),
-      .record_take      (record_take[l])
+      .clk               (clk),
+      .rst_int_n         (rst_int_n),
+      .scan_en           (scan_en),
+      .deliver_soon      (deliver_soon[l]),
+      .deliver_valid     (deliver_valid[l]),
+      .deliver_load      (deliver_load[l]),
+      .deliver_slot      (deliver_slot[l]),
+      .deliver_tag       (deliver_tag[l]),
+      .deliver_reserved  (deliver_reserved[l]),
+      .candidate_stub    (candidate_stub[l]),
+      .candidate_quality (candidate_quality[l]),
+      .threshold         (compare_threshold),
+      .head_valid        (head_valid),
+      .head_tag          (head_tag),
+      .cancel_valid      (cancel_valid),
+      .cancel_tag        (cancel_tag),
+      .room_one          (room_one[l]),
+      .room_two          (room_two[l]),
+      .room_three        (room_three[l]),
+      .head_busy         (lane_head_busy[l]),
+      .head_entries      (lane_head_entries[l]),
+      .idle              (lane_idle[l]),
+      .final_valid       (final_valid[l]),
+      .final_slot        (final_slot[l]),
+      .final_quality     (final_quality[l]),
+      .final_stub        (final_stub[l]),
+      .entry_valid       (entry_valid[l]),
+      .entry_slot        (entry_slot[l]),
+      .entry_quality     (entry_quality[l]),
+      .entry_present     (entry_present[l]),
+      .entry_take        (entry_take[l])
     );
   end
 
@@ -395,7 +417,7 @@ module dumbleyung_dr #(
     .head_tag                (head_tag),
     .in_lane                 (in_lane),
     .schedule_idle           (schedule_idle),
-    .walk_done               (walk_done),
+    .walk_done               (walk_ended),
     .lane_head_busy          (lane_head_busy),
     .lane_head_entries       (lane_head_entries),
     .lane_idle               (lane_idle),
@@ -406,12 +428,15 @@ module dumbleyung_dr #(
     .entry_valid             (entry_valid),
     .entry_slot              (entry_slot),
     .entry_quality           (entry_quality),
-    .entry_stub              (entry_stub),
+    .entry_present           (entry_present),
     .entry_take              (entry_take),
-    .record_valid            (record_valid),
-    .record_tag              (record_tag),
-    .record_data             (record_data),
-    .record_take             (record_take),
+    .load_valid              (load_valid),
+    .load_tag                (load_tag),
+    .load_record             (load_record),
+    .reread_valid            (reread_valid),
+    .reread_slot             (reread_slot),
+    .reread_taken            (reread_taken),
+    .reread_stub             (reread_stub),
     .loser_valid             (loser_valid),
     .loser_slot              (loser_slot),
     .cancel_valid            (cancel_valid),
