@@ -160,8 +160,9 @@ engine). Each cycle is evaluated in this order:
    was chosen for a reference load. All load offers but the oldest lane's are withdrawn,
    and each bank that neither the fill nor a re-read holds goes to the oldest remaining
    offer. A lane asks for its pending reference load alone, else for the banks of its
-   pending candidates, and an offer outside these requests, or of the wrong kind, takes
-   the bank and reads nothing. The offers of the next cycle are chosen from the requests
+   pending candidates. An offer on a bank outside these requests (its slot went by
+   multicast) is passed over, and an offer of the wrong kind takes the bank and reads
+   nothing. The offers of the next cycle are chosen from the requests
    before the grant, as the specification's grant rule gives them. The granted slots
    are multicast to every lane without a grant whose active reference has one of them
    pending, in the age order of the lanes that read them.

@@ -253,7 +253,12 @@ exactly:
    of the quality level, then its slot). It finds the next quality level
    present in one step from a 64-bit map of the levels that the fill stored,
    and walks only the positions of the event's stored tracks, whose count is
-   captured with the compare copy at the swap. It runs ahead of the
+   captured with the compare copy. The compare copy is loaded at the swap,
+   or earlier, as soon as the fill half's event has closed while the walk of
+   the current event has ended and its reference queue is empty. The walk of
+   the next event then fills the queue before the swap, its entries take no
+   loser broadcast of the current event, and the first of them is assigned
+   in the cycle after the swap. The walk runs ahead of the
    assignment and stops while the queue and the walk stages would hold more
    than six tracks. Each queue entry carries its committed loser bit, looked up on arrival and kept current from the
    loser broadcasts. The scheduler examines the head of the queue once per
@@ -302,8 +307,8 @@ exactly:
    grant bits, the written and re-read banks and the lane order are all
    registers at the start of the cycle. The lane reads its first pending
    slot in that bank in order of bucket index, then position. An offer whose bank no longer holds
-   a request of its lane (the slot went by multicast) still wins the bank,
-   and the bank stays idle for that cycle. A pending candidate whose
+   a request of its lane (the slot went by multicast) is passed over, and the
+   bank goes to the next lane offering it. A pending candidate whose
    committed loser bit is set is still read. Its decision takes the usual
    path and the commit drops it. Each bank gives at most one access and each
    lane receives at most one record per cycle, reference loads included.
@@ -366,6 +371,12 @@ exactly:
    loser's commit at the earliest. In either case its record must be in its
    ring place, none of its reads may be in flight and its lane's store may
    hold none of its entries. The next reference then becomes the oldest.
+   Each lane keeps the status of the oldest reference in registers (a read
+   of it in the stages, store entries of it, the first of those entries),
+   computed a cycle ahead for the head as it stays, moves on by one place or
+   by two, so that the merger's decision to retire its head never waits for
+   a tag compare in the lanes. The first provisional loser of a new oldest
+   reference is offered in the cycle in which it becomes the oldest.
 #. **Swap.** The halves swap when the fill has closed its event and the
    compare of the previous event has written its trailer into the output
    FIFO. The compare of an event starts after the swap, with its header word
@@ -851,7 +862,8 @@ keeps the function and changes what is stored:
 - ``dd_track_table``. The fill copy (256 x 16 bits) shifts in one stored
   track per cycle under one clock gate, so a track's position follows from
   its arrival index and the stored count. The compare copy (256 x 16 bits)
-  and the count are loaded from it at the swap under one clock gate. The walk
+  and the count are loaded from it under one clock gate, at the swap or
+  before it once the fill has closed and the current walk has ended. The walk
   reads the compare copy only (about 800 flops of level map, groups and
   walk state).
 - ``dd_merge``. 32 ring places of the reference's slot and record

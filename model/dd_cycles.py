@@ -328,8 +328,10 @@ class Compare:
         # Each lane offers the bank it chose in the previous cycle, marked as
         # a load offer when it was chosen for a reference load. Every bank
         # that neither the fill nor a re-read holds goes to the oldest lane
-        # offering it. An offer that no longer matches the request of its
-        # lane (bank or kind) wins the bank and reads nothing.
+        # offering it. An offer whose bank the lane no longer requests (the
+        # slot went by multicast) is passed over, and the bank goes to the
+        # next lane offering it. A load offer of a lane that no longer loads
+        # wins the bank and reads nothing.
         held_banks = set() if self.relax.get("fill_free") else set(fill_banks)
         if held is not None:
             held_banks.add(held)
@@ -367,9 +369,9 @@ class Compare:
             offer, offer_load = offers[lane.number]
             if offer in held_banks or offer in taken:
                 continue
-            taken.add(offer)
             if offer not in wanted.get(lane.number, ()):
                 continue
+            taken.add(offer)
             _, reference, is_load = next(r for r in requests if r[0] is lane)
             if offer_load != is_load:
                 continue

@@ -20,6 +20,10 @@ module dd_lane #(
 
   input  logic                head_valid,
   input  logic [TAG_BITS-1:0] head_tag,
+  input  logic [TAG_BITS-1:0] head_next_tag,
+  input  logic [TAG_BITS-1:0] head_after_tag,
+  input  logic                head_advance,
+  input  logic                head_skip,
   input  logic                cancel_valid,
   input  logic [TAG_BITS-1:0] cancel_tag,
 
@@ -39,7 +43,7 @@ module dd_lane #(
   output logic [9:0]          entry_slot,
   output logic [5:0]          entry_quality,
   output logic [5:0]          entry_present,
-  input  logic                entry_take
+  input  logic                head_live
 );
 
   // CLOCK GATE
@@ -52,9 +56,11 @@ module dd_lane #(
   logic [STORE-1:0] entry_used;
 
   // The room flags are clocked until they show a nearly empty store again,
-  // because the last entries may leave in the last cycle of activity.
+  // because the last entries may leave in the last cycle of activity. The
+  // head status is clocked until it clears, since a cancel can empty the
+  // stages under a busy status.
   assign enable = ~rst_int_n | deliver_soon | s1_valid | s2_valid | s3_valid | s4_valid
-                | cancel_valid | (entry_used != '0) | ~room_three;
+                | cancel_valid | (entry_used != '0) | ~room_three | head_busy | head_entries;
 
   dd_icg u_icg (
     .clk         (clk),
@@ -216,7 +222,9 @@ module dd_lane #(
 
   assign s4_live = s4_valid & ~kill_s4;
   assign s4_head = head_valid & (s4_tag == head_tag);
-  assign final_valid = s4_live & s4_head & s4_duplicate;
+  // A final decision needs no cancel check, because a cancelled head is
+  // dropped by the merger.
+  assign final_valid = s4_valid & s4_head & s4_duplicate;
   assign final_slot = s4_slot;
   assign final_quality = s4_quality;
   assign final_stub = s4_stub;
@@ -235,6 +243,7 @@ module dd_lane #(
   logic [STORE-1:0]    head_match;
   logic [STORE-1:0]    presented;
   logic [STORE-1:0]    taken;
+  logic                entry_take;
   logic [STORE-1:0]    cancelled;
   logic [STORE-1:0]    used_next;
 
@@ -250,7 +259,6 @@ module dd_lane #(
 
   assign taken = entry_take ? presented : '0;
   assign used_next = (entry_used & ~taken & ~cancelled) | (store_write ? free_first : '0);
-  assign head_entries = |head_match;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_int_n) begin
@@ -271,14 +279,73 @@ module dd_lane #(
     end
   end
 
-  // HEAD ENTRY PRESENTED TO THE MERGER
-  // The first entry of the oldest reference is shown in the cycle in which
-  // its reference becomes the oldest, and the next one in the cycle after a
-  // take, so a head with k entries gives them up in k cycles.
-  dd_first_one #(.WIDTH(STORE)) u_present (
-    .bits  (head_match),
-    .first (presented)
+  // HEAD STATUS
+  // The status of the oldest reference is registered for the head of the
+  // next cycle, so the merger's decision to retire its head never waits for
+  // the tag compares here. Reads in stages 1 to 3 are in stage 2 to 4 then,
+  // and the reads delivered in this cycle are covered by the scheduler's lane
+  // status. When the head moves on by one place, the status of the next
+  // or two places, the status of that place is taken, a store write of this
+  // cycle included.
+  logic             stage_head;
+  logic             stage_next;
+  logic             stage_after;
+  logic [STORE-1:0] left_match;
+  logic [STORE-1:0] left_first;
+  logic [STORE-1:0] next_match;
+  logic [STORE-1:0] next_first;
+  logic [STORE-1:0] after_match;
+  logic [STORE-1:0] after_first;
+
+  assign stage_head = (s1_valid & (s1_tag == head_tag)) | (s2_valid & (s2_tag == head_tag))
+                    | (s3_valid & (s3_tag == head_tag));
+  assign stage_next = (s1_valid & (s1_tag == head_next_tag)) | (s2_valid & (s2_tag == head_next_tag))
+                    | (s3_valid & (s3_tag == head_next_tag));
+  assign stage_after = (s1_valid & (s1_tag == head_after_tag)) | (s2_valid & (s2_tag == head_after_tag))
+                     | (s3_valid & (s3_tag == head_after_tag));
+  assign left_match = entry_take ? (head_match & ~presented) : head_match;
+
+  for (genvar e = 0; e < STORE; e++) begin : g_next
+    assign next_match[e] = (entry_used[e] & (entry_tags[e] == head_next_tag))
+                         | (store_write & free_first[e] & (s4_tag == head_next_tag));
+    assign after_match[e] = (entry_used[e] & (entry_tags[e] == head_after_tag))
+                          | (store_write & free_first[e] & (s4_tag == head_after_tag));
+  end
+
+  dd_first_one #(.WIDTH(STORE)) u_left_first (
+    .bits  (left_match),
+    .first (left_first)
   );
+
+  dd_first_one #(.WIDTH(STORE)) u_next_first (
+    .bits  (next_match),
+    .first (next_first)
+  );
+
+  dd_first_one #(.WIDTH(STORE)) u_after_first (
+    .bits  (after_match),
+    .first (after_first)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_int_n) begin
+      head_busy    <= 1'b0;
+      head_entries <= 1'b0;
+      presented    <= '0;
+    end else if (head_skip) begin
+      head_busy    <= stage_after;
+      head_entries <= after_match != '0;
+      presented    <= after_first;
+    end else if (head_advance) begin
+      head_busy    <= stage_next;
+      head_entries <= next_match != '0;
+      presented    <= next_first;
+    end else begin
+      head_busy    <= stage_head;
+      head_entries <= left_match != '0;
+      presented    <= left_first;
+    end
+  end
 
   always_comb begin
     entry_slot = '0;
@@ -291,7 +358,11 @@ module dd_lane #(
     end
   end
 
-  assign entry_valid = |head_match;
+  // The presented entry always belongs to the head, so no tag compare is
+  // needed to offer or take it. The merger takes it unless a final decision
+  // of the head comes in the same cycle.
+  assign entry_valid = |(presented & entry_used);
+  assign entry_take = head_live & entry_valid & ~final_valid;
 
   // STORE ROOM
   // Counted from registers only: entries (a freed one counts until the next
@@ -362,13 +433,7 @@ module dd_lane #(
     end
   end
 
-  // HEAD TRACKING
-  // A delivery in this cycle is covered by the scheduler's lane status, which
-  // also lists the reference of every grant being delivered.
-  assign head_busy = head_valid & ((s1_valid & (s1_tag == head_tag))
-                                 | (s2_valid & (s2_tag == head_tag))
-                                 | (s3_valid & (s3_tag == head_tag))
-                                 | (s4_valid & (s4_tag == head_tag)));
+  // IDLE
   assign idle = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & (entry_used == '0);
 
   // CHECKS
@@ -407,6 +472,8 @@ module dd_lane #(
     s4_valid |-> s4_age <= 4'd7);
   store_never_full: assert property (@(posedge clk) disable iff (!rst_int_n)
     store_write |-> free_first != '0);
+  presented_of_head: assert property (@(posedge clk) disable iff (!rst_int_n)
+    entry_valid && head_live |-> (presented & head_match) != '0);
   final_only_when_oldest: assert property (@(posedge clk) disable iff (!rst_int_n)
     s4_live & s4_duplicate & ~s4_head |-> s4_reserved);
 

@@ -22,6 +22,10 @@ module dd_merge #(
   output logic                              queue_full,
   output logic                              head_valid,
   output logic [TAG_BITS-1:0]               head_tag,
+  output logic [TAG_BITS-1:0]               head_next_tag,
+  output logic [TAG_BITS-1:0]               head_after_tag,
+  output logic                              head_advance,
+  output logic                              head_skip,
 
   input  logic [(1 << TAG_BITS)-1:0]        in_lane,
   input  logic                              schedule_idle,
@@ -38,7 +42,7 @@ module dd_merge #(
   input  logic [LANES-1:0][9:0]             entry_slot,
   input  logic [LANES-1:0][5:0]             entry_quality,
   input  logic [LANES-1:0][5:0]             entry_present,
-  output logic [LANES-1:0]                  entry_take,
+  output logic                              head_live,
 
   input  logic                              load_valid,
   input  logic [TAG_BITS-1:0]               load_tag,
@@ -46,6 +50,7 @@ module dd_merge #(
 
   output logic                              reread_valid,
   output logic [9:0]                        reread_slot,
+  output logic [2:0]                        reread_slot_bank,
   input  logic                              reread_taken,
   input  logic [59:0]                       reread_stub,
 
@@ -53,6 +58,8 @@ module dd_merge #(
   output logic [9:0]                        loser_slot,
   output logic                              cancel_valid,
   output logic [TAG_BITS-1:0]               cancel_tag,
+  output logic                              victim_valid,
+  output logic [TAG_BITS-1:0]               victim_tag,
 
   output logic                              out_valid,
   input  logic                              out_ready,
@@ -83,7 +90,6 @@ module dd_merge #(
   logic [COUNT_BITS-1:0] count_next;
   logic                  filled;     // count is not zero
   logic [COUNT_BITS-1:0] live;       // references not yet cancelled
-  logic                  head_live;
   logic                  head_lost;  // the head became a loser in the last commit
   logic                  retire;
   logic                  retire_two;
@@ -93,6 +99,8 @@ module dd_merge #(
 
   assign head_valid = filled;
   assign head_tag = head;
+  assign head_advance = retire & ~retire_two;
+  assign head_skip = retire_two;
   assign next_onehot = {head_onehot[RING-2:0], head_onehot[RING-1]};
   assign head_live = head_valid & ~|(head_onehot & dead) & ~head_lost;
 
@@ -125,7 +133,6 @@ module dd_merge #(
   for (genvar l = 0; l < LANES; l++) begin : g_take
     assign take_final[l] = final_valid[l];
     assign take_entry[l] = ~final_valid[l] & entry_valid[l];
-    assign entry_take[l] = head_live & take_entry[l];
   end
 
   assign select_valid = head_live & |(take_final | take_entry);
@@ -213,13 +220,13 @@ module dd_merge #(
   // the cycle of the loser broadcast. The scheduler assigns no slot that is
   // broadcast in the same cycle, so every victim is already in the ring.
   logic [RING-1:0]     victim;
-  logic [TAG_BITS-1:0] victim_tag;
 
   for (genvar e = 0; e < RING; e++) begin : g_victim
     assign victim[e] = loser_valid & used[e] & ~dead[e] & (place_slot[e] == loser_slot);
   end
 
   assign cancel_now = victim != '0;
+  assign victim_valid = cancel_now;
 
   always_comb begin
     victim_tag = '0;
@@ -447,7 +454,8 @@ module dd_merge #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      reread_slot   <= pick_slot;
+      reread_slot      <= pick_slot;
+      reread_slot_bank <= pick_slot[9:7] + 3'(3 * pick_slot[6:4]) + pick_slot[2:0];
       reread_layers <= pick_layers;
     end
     if (reread_valid & reread_taken) begin
@@ -512,8 +520,10 @@ module dd_merge #(
     end
   end
 
+  // The word is loaded whenever the buffer has room, so the late decision
+  // to emit only sets the valid bit.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (room) begin
       buffer_word_n <= ~push_data;
       buffer_last   <= push_last;
     end
@@ -547,7 +557,7 @@ module dd_merge #(
       end
       RUN: begin
         push = emit | (finished & room);
-        if (!emit) begin
+        if (finished) begin
           push_last = 1'b1;
           push_data = {4'd2, 106'd0, compare_event_overflow, compare_bucket_overflow, 7'd0, survivors};
         end
@@ -653,8 +663,10 @@ module dd_merge #(
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
-      head        <= '0;
-      head_onehot <= RING'(1);
+      head          <= '0;
+      head_next_tag <= TAG_BITS'(1);
+      head_after_tag <= TAG_BITS'(2);
+      head_onehot   <= RING'(1);
       tail        <= '0;
       count       <= '0;
       filled      <= 1'b0;
@@ -667,11 +679,15 @@ module dd_merge #(
         tail <= tail + TAG_BITS'(1);
       end
       if (retire_two) begin
-        head        <= head_up_two;
-        head_onehot <= {next_onehot[RING-2:0], next_onehot[RING-1]};
+        head          <= head_up_two;
+        head_next_tag <= head + TAG_BITS'(3);
+        head_after_tag <= head + TAG_BITS'(4);
+        head_onehot   <= {next_onehot[RING-2:0], next_onehot[RING-1]};
       end else if (retire) begin
-        head        <= head_up;
-        head_onehot <= next_onehot;
+        head          <= head_up;
+        head_next_tag <= head_up_two;
+        head_after_tag <= head + TAG_BITS'(3);
+        head_onehot   <= next_onehot;
       end
     end
   end
@@ -750,6 +766,8 @@ module dd_merge #(
     head_live |-> ((take_final | take_entry) & ~head_lane) == '0);
   commit_holds_head: assert property (@(posedge clk) disable iff (!rst_int_n)
     candidate_valid |-> head_empty_valid && (!retire || emit));
+  trailer_after_last_record: assert property (@(posedge clk) disable iff (!rst_int_n)
+    !(emit && finished));
   header_into_empty_buffer: assert property (@(posedge clk) disable iff (!rst_int_n)
     swap |-> !buffer_valid && phase == IDLE);
   no_reread_outside_head: assert property (@(posedge clk) disable iff (!rst_int_n)

@@ -37,8 +37,8 @@ module dd_sched #(
 
   input  logic                           loser_valid,
   input  logic [9:0]                     loser_slot,
-  input  logic                           cancel_valid,
-  input  logic [TAG_BITS-1:0]            cancel_tag,
+  input  logic                           victim_valid,
+  input  logic [TAG_BITS-1:0]            victim_tag,
 
   input  logic [LANES-1:0]               room_one,
   input  logic [LANES-1:0]               room_two,
@@ -46,6 +46,7 @@ module dd_sched #(
 
   input  logic                           reread_valid,
   input  logic [9:0]                     reread_slot,
+  input  logic [2:0]                     reread_slot_bank,
   output logic                           reread_taken,
 
   output logic                           load_valid,
@@ -63,7 +64,7 @@ module dd_sched #(
   output logic [LANES-1:0][9:0]          deliver_slot,
   output logic [LANES-1:0][TAG_BITS-1:0] deliver_tag,
   output logic [LANES-1:0]               deliver_reserved,
-  output logic [LANES-1:0][2:0]          deliver_bank
+  output logic [LANES-1:0][7:0]          deliver_select
 );
 
   // Pending candidates of a reference are kept in bank order. Bit 8g+b is
@@ -113,9 +114,13 @@ module dd_sched #(
   logic [2:0][7:0]     near_p [LANES];        // neighbour rows, one-hot
   logic [LANES-1:0]    cancelled;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_cancel
-    assign cancelled[l] = cancel_valid & ref_valid[l] & (ref_tag[l] == cancel_tag);
-  end
+  // A reference is cancelled in the cycle after the merger finds it as the
+  // victim of a loser broadcast, as the lanes see the cancel. The tag is
+  // compared here a cycle ahead, which keeps the compare out of the grant.
+  // A lane assigned in that cycle holds a free place, never the victim.
+  logic [LANES-1:0] victim_lane;
+
+  assign cancelled = victim_lane & ref_valid;
 
   // BANK RESERVATIONS
   // The binner's fill write goes first, then the merger's re-read, and both
@@ -125,7 +130,7 @@ module dd_sched #(
   logic [7:0] reread_onehot;
   logic [7:0] bank_free;
 
-  assign reread_target = reread_slot[9:7] + 3'(3 * reread_slot[6:4]) + reread_slot[2:0];
+  assign reread_target = reread_slot_bank;
   assign reread_taken = reread_valid & ~(fill_valid & (fill_bank == reread_target));
 
   for (genvar b = 0; b < 8; b++) begin : g_reserve
@@ -146,7 +151,6 @@ module dd_sched #(
   logic [LANES-1:0]      cast_room;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_view
-    assign lane_oldest[l] = oldest_valid & (ref_tag[l] == oldest_tag);
     assign load_wanted[l] = ref_valid[l] & ~ref_loaded[l] & ~cancelled[l];
 
     // The lane's room flags miss the reads delivered and granted in the
@@ -376,7 +380,6 @@ module dd_sched #(
 
   // REGISTERED GRANT
   logic [LANES-1:0]               granted;
-  logic [LANES-1:0][2:0]          grant_code;
   logic [7:0]                     bank_taken;
   logic [7:0][7:0]                bank_addr;
   logic [7:0]                     bank_special;   // reference load or re-read
@@ -386,25 +389,14 @@ module dd_sched #(
   logic [7:0]                     read_special;
   logic [LANES-1:0]               read_owner [8];
   logic [7:0][9:0]                read_slot;
-  logic [LANES-1:0][2:0]          granted_bank;
+  logic [LANES-1:0][7:0]          granted_select;
   logic [LANES-1:0]               granted_load;
   logic [LANES-1:0][9:0]          granted_slot;
   logic [LANES-1:0][TAG_BITS-1:0] granted_tag;
   logic [LANES-1:0]               granted_reserved;
 
   for (genvar l = 0; l < LANES; l++) begin : g_granted
-    logic [2:0] code;
-
     assign granted[l] = |grant[l];
-
-    always_comb begin
-      code = '0;
-      for (int b = 0; b < 8; b++) begin
-        code = code | (grant[l][b] ? 3'(b) : 3'd0);
-      end
-    end
-
-    assign grant_code[l] = code;
   end
 
   always_comb begin
@@ -471,7 +463,7 @@ module dd_sched #(
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      granted_bank[l]     <= grant_code[l];
+      granted_select[l]   <= grant[l];
       granted_load[l]     <= load_wanted[l];
       granted_tag[l]      <= ref_tag[l];
       granted_reserved[l] <= ~load_wanted[l] & ~lane_oldest[l];
@@ -486,7 +478,12 @@ module dd_sched #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_granted_slot
-    assign granted_slot[l] = read_slot[granted_bank[l]];
+    always_comb begin
+      granted_slot[l] = '0;
+      for (int b = 0; b < 8; b++) begin
+        granted_slot[l] = granted_slot[l] | (granted_select[l][b] ? read_slot[b] : '0);
+      end
+    end
   end
 
   // MULTICAST
@@ -497,7 +494,8 @@ module dd_sched #(
   logic [LANES-1:0]      cast;
   logic [LANES-1:0]      cast_twice;
   logic [LANES-1:0]      granted_twice;
-  logic [LANES-1:0][2:0] cast_bank;
+  logic [LANES-1:0][9:0] cast_slot;
+  logic [LANES-1:0][7:0] cast_select;
   logic [PENDING-1:0]    cast_clear [LANES];
   logic [7:0][7:0]       read_c;              // bucket column of each read, one-hot
   logic [7:0][7:0]       read_p;              // bucket row of each read, one-hot
@@ -527,7 +525,7 @@ module dd_sched #(
     logic [7:0]         choice;
     logic [7:0]         conflict;
     logic               eligible;
-    logic [2:0]         code;
+    logic [9:0]         slot;
     logic [PENDING-1:0] clear;
 
     assign eligible = ~granted_before[l] & ref_valid[l] & ref_loaded[l]
@@ -566,9 +564,9 @@ module dd_sched #(
     assign cast_twice[l] = cast[l] & ~load_wanted[l] & |(choice & grant[l] & conflict);
 
     always_comb begin
-      code = '0;
+      slot = '0;
       for (int b = 0; b < 8; b++) begin
-        code = code | (choice[b] ? 3'(b) : 3'd0);
+        slot = slot | (choice[b] ? read_slot[b] : '0);
       end
     end
 
@@ -578,7 +576,8 @@ module dd_sched #(
       end
     end
 
-    assign cast_bank[l] = code;
+    assign cast_slot[l] = slot;
+    assign cast_select[l] = choice;
     assign cast_clear[l] = clear;
   end
 
@@ -596,10 +595,10 @@ module dd_sched #(
   for (genvar l = 0; l < LANES; l++) begin : g_deliver
     assign deliver_valid[l] = (granted_before[l] & ~granted_twice[l]) | cast[l];
     assign deliver_load[l] = granted_before[l] & granted_load[l];
-    assign deliver_slot[l] = granted_before[l] ? granted_slot[l] : read_slot[cast_bank[l]];
+    assign deliver_slot[l] = granted_before[l] ? granted_slot[l] : cast_slot[l];
     assign deliver_tag[l] = granted_before[l] ? granted_tag[l] : ref_tag[l];
     assign deliver_reserved[l] = granted_before[l] ? granted_reserved[l] : ~lane_oldest[l];
-    assign deliver_bank[l] = granted_before[l] ? granted_bank[l] : cast_bank[l];
+    assign deliver_select[l] = granted_before[l] ? granted_select[l] : cast_select[l];
   end
 
   // PENDING UPDATE AND RELEASE
@@ -667,9 +666,27 @@ module dd_sched #(
     .onehot (loser_onehot)
   );
 
+  // A slot reached as a reference leaves the open bits a cycle later, which
+  // keeps the pop decision off the 1,024 bits. Its own candidate window, taken
+  // in that cycle, drops it instead.
+  logic       reached_valid;
+  logic [9:0] reached_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      reached_valid <= 1'b0;
+    end else begin
+      reached_valid <= select_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reached_slot <= select_slot;
+  end
+
   dd_slot_decode u_select_decode (
-    .enable (select_pop),
-    .slot   (select_slot),
+    .enable (reached_valid),
+    .slot   (reached_slot),
     .onehot (select_onehot)
   );
 
@@ -820,6 +837,30 @@ module dd_sched #(
     end
   end
 
+  // OLDEST LANE
+  // Registered from the merger's head and the lane's tag of the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      lane_oldest <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_oldest[l] <= head_valid & ((assign_now & lane_pick[l]) ? (free_tag == head_tag)
+                                                                     : (ref_tag[l] == head_tag));
+      end
+    end
+  end
+
+  // CANCEL
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      victim_lane <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        victim_lane[l] <= victim_valid & (ref_tag[l] == victim_tag) & ~(assign_now & lane_pick[l]);
+      end
+    end
+  end
+
   // CANDIDATE WINDOW
   // Taken in the cycle after the assignment from the registered slot. Three
   // bucket rows are picked first, then three buckets from each, and each half
@@ -871,7 +912,11 @@ module dd_sched #(
     assign bucket_c = new_c + 3'(n / 3) - 3'd1;
     assign bucket_p = new_p + 3'(n % 3) - 3'd1;
     assign base = bucket_c + 3'(3 * bucket_p);
-    assign bits = open_bucket[n] & {16{bucket_exists[n]}};
+    if (n == 4) begin : g_own
+      assign bits = open_bucket[n] & ~(16'd1 << new_slot[3:0]);
+    end else begin : g_near
+      assign bits = open_bucket[n] & {16{bucket_exists[n]}};
+    end
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -972,8 +1017,15 @@ module dd_sched #(
       read_valid[b] |-> {1'b0, read_slot[b][3:0]} < stored);
   end
 
+  for (genvar l = 0; l < LANES; l++) begin : g_oldest_check
+    oldest_lane_registered: assert property (@(posedge clk) disable iff (!rst_int_n)
+      lane_oldest[l] == (oldest_valid && ref_tag[l] == oldest_tag));
+  end
+
   one_load_per_cycle: assert property (@(posedge clk) disable iff (!rst_int_n)
     $onehot0(load_grants) && ((load_grants & ~keep) == '0));
+  reread_bank_of_slot: assert property (@(posedge clk) disable iff (!rst_int_n)
+    reread_valid |-> reread_slot_bank == 3'(reread_slot[9:7] + 3'(3 * reread_slot[6:4]) + reread_slot[2:0]));
   reread_after_fill: assert property (@(posedge clk) disable iff (!rst_int_n)
     reread_taken |-> !(fill_valid && fill_bank == reread_target));
 

@@ -5,7 +5,7 @@ module dd_xbar #(
   input  logic                   clk,
 
   input  logic [LANES-1:0]       deliver_valid,
-  input  logic [LANES-1:0][2:0]  deliver_bank,
+  input  logic [LANES-1:0][7:0]  deliver_select,
   input  logic                   load_valid,
   input  logic [2:0]             load_bank,
   input  logic                   reread_read,
@@ -34,7 +34,7 @@ module dd_xbar #(
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        lane_select_n[l][b] <= ~(deliver_valid[l] & (deliver_bank[l] == 3'(b)));
+        lane_select_n[l][b] <= ~(deliver_valid[l] & deliver_select[l][b]);
       end
       load_select_n[b]   <= ~(load_valid & (load_bank == 3'(b)));
       reread_select_n[b] <= ~(reread_read & (reread_bank == 3'(b)));

@@ -205,6 +205,10 @@ module dumbleyung_dr #(
   logic                           queue_full;
   logic                           head_valid;
   logic [TAG_BITS-1:0]            head_tag;
+  logic [TAG_BITS-1:0]            head_next_tag;
+  logic [TAG_BITS-1:0]            head_after_tag;
+  logic                           head_advance;
+  logic                           head_skip;
   logic                           assign_valid;
   logic [TAG_BITS-1:0]            assign_tag;
   logic [LANE_BITS-1:0]           assign_lane;
@@ -215,6 +219,8 @@ module dumbleyung_dr #(
   logic [9:0]                     loser_slot;
   logic                           cancel_valid;
   logic [TAG_BITS-1:0]            cancel_tag;
+  logic                           victim_valid;
+  logic [TAG_BITS-1:0]            victim_tag;
   logic [LANES-1:0]               room_one;
   logic [LANES-1:0]               room_two;
   logic [LANES-1:0]               room_three;
@@ -226,12 +232,13 @@ module dumbleyung_dr #(
   logic [LANES-1:0][9:0]          deliver_slot;
   logic [LANES-1:0][TAG_BITS-1:0] deliver_tag;
   logic [LANES-1:0]               deliver_reserved;
-  logic [LANES-1:0][2:0]          deliver_bank;
+  logic [LANES-1:0][7:0]          deliver_select;
   logic                           load_valid;
   logic [TAG_BITS-1:0]            load_tag;
   logic [2:0]                     load_bank;
   logic                           reread_valid;
   logic [9:0]                     reread_slot;
+  logic [2:0]                     reread_slot_bank;
   logic                           reread_taken;
   logic                           reread_read;
   logic [2:0]                     reread_bank;
@@ -270,13 +277,14 @@ module dumbleyung_dr #(
     .schedule_idle    (schedule_idle),
     .loser_valid      (loser_valid),
     .loser_slot       (loser_slot),
-    .cancel_valid     (cancel_valid),
-    .cancel_tag       (cancel_tag),
+    .victim_valid     (victim_valid),
+    .victim_tag       (victim_tag),
     .room_one         (room_one),
     .room_two         (room_two),
     .room_three       (room_three),
     .reread_valid     (reread_valid),
     .reread_slot      (reread_slot),
+    .reread_slot_bank (reread_slot_bank),
     .reread_taken     (reread_taken),
     .load_valid       (load_valid),
     .load_tag         (load_tag),
@@ -291,7 +299,7 @@ module dumbleyung_dr #(
     .deliver_slot     (deliver_slot),
     .deliver_tag      (deliver_tag),
     .deliver_reserved (deliver_reserved),
-    .deliver_bank     (deliver_bank)
+    .deliver_select   (deliver_select)
   );
 
   // BANKS
@@ -323,7 +331,7 @@ module dumbleyung_dr #(
   dd_xbar #(.LANES(LANES)) u_xbar (
     .clk               (clk),
     .deliver_valid     (deliver_valid),
-    .deliver_bank      (deliver_bank),
+    .deliver_select    (deliver_select),
     .load_valid        (load_valid),
     .load_bank         (load_bank),
     .reread_read       (reread_read),
@@ -348,7 +356,7 @@ module dumbleyung_dr #(
   logic [LANES-1:0][9:0]          entry_slot;
   logic [LANES-1:0][5:0]          entry_quality;
   logic [LANES-1:0][5:0]          entry_present;
-  logic [LANES-1:0]               entry_take;
+  logic                           head_live;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     dd_lane #(
@@ -369,6 +377,10 @@ module dumbleyung_dr #(
       .threshold         (compare_threshold),
       .head_valid        (head_valid),
       .head_tag          (head_tag),
+      .head_next_tag     (head_next_tag),
+      .head_after_tag    (head_after_tag),
+      .head_advance      (head_advance),
+      .head_skip         (head_skip),
       .cancel_valid      (cancel_valid),
       .cancel_tag        (cancel_tag),
       .room_one          (room_one[l]),
@@ -385,7 +397,7 @@ module dumbleyung_dr #(
       .entry_slot        (entry_slot[l]),
       .entry_quality     (entry_quality[l]),
       .entry_present     (entry_present[l]),
-      .entry_take        (entry_take[l])
+      .head_live         (head_live)
     );
   end
 
@@ -415,6 +427,10 @@ module dumbleyung_dr #(
     .queue_full              (queue_full),
     .head_valid              (head_valid),
     .head_tag                (head_tag),
+    .head_next_tag           (head_next_tag),
+    .head_after_tag          (head_after_tag),
+    .head_advance            (head_advance),
+    .head_skip               (head_skip),
     .in_lane                 (in_lane),
     .schedule_idle           (schedule_idle),
     .walk_done               (walk_ended),
@@ -429,18 +445,21 @@ module dumbleyung_dr #(
     .entry_slot              (entry_slot),
     .entry_quality           (entry_quality),
     .entry_present           (entry_present),
-    .entry_take              (entry_take),
+    .head_live               (head_live),
     .load_valid              (load_valid),
     .load_tag                (load_tag),
     .load_record             (load_record),
     .reread_valid            (reread_valid),
     .reread_slot             (reread_slot),
+    .reread_slot_bank        (reread_slot_bank),
     .reread_taken            (reread_taken),
     .reread_stub             (reread_stub),
     .loser_valid             (loser_valid),
     .loser_slot              (loser_slot),
     .cancel_valid            (cancel_valid),
     .cancel_tag              (cancel_tag),
+    .victim_valid            (victim_valid),
+    .victim_tag              (victim_tag),
     .out_valid               (out_valid),
     .out_ready               (out_ready),
     .out_data                (out_data)
