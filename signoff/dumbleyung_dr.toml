@@ -222,3 +222,21 @@ name = "clock_trunk_low"
 patch = "tests/cases/faults/clock_trunk_low.patch"
 command = "openroad -no_init -threads 4 -exit tests/cases/faults/clock_fixture.tcl && make clock_report CLOCK_ODB=build/checks/clock_fixture/final.odb BUILD_DIR=build/checks/clock_report"
 says = "trunk nets below M6 beyond"
+
+# FAULTS OF THE ENGINE AND RESET RTL
+# Each patch plants a hazard of the design review in the RTL, and the bench run that covers it must fail.
+[[fault]]
+patch = "tests/cases/faults/dr3_loser_chain.patch"
+fails = "bench:run/case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight"
+
+[[fault]]
+patch = "tests/cases/faults/dr4_fold_older.patch"
+fails = "bench:run/case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight"
+
+[[fault]]
+patch = "tests/cases/faults/prov_store_full.patch"
+fails = "bench:run/case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight"
+
+[[fault]]
+patch = "tests/cases/faults/reset_one_domain.patch"
+fails = "bench:run/case=reset_clk,ready=60,seed=2"
