@@ -117,15 +117,26 @@ with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
   floorplan and scan check, and the four-state reset run.
 - Flow stages: `make synth`, `floorplan`, `gpl`, `place`, `cts`, `repair`, `groute`,
   `route`, `final` and `gds`. Each saves a database under build/dumbleyung_dr/ and
-  reruns only when the content of its inputs changes. `make views` writes the hand-off
-  views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC).
+  reruns only when the content of its inputs changes. `KEEP_STAGES=1` takes the stage
+  files of a build folder as they are (an earlier run's), so that no stage reruns there.
+- Hand-off views: `make views` writes, from the final database, the GDS, the abstract
+  LEF (M1 to M7 obstructed, the M8 and M9 grid as VDD and VSS pins), the netlist, the
+  SPEF of each corner (one extraction, as the kit has one set of rules), the Liberty
+  timing model of SS (with the grade's ageing), TT and FF, and the SDC of each mode at
+  each corner (integration notes, section Views). `make views-check` loads each view
+  once with the tool that uses it and fails on a missing view, an error or a warning.
+- Clock layers: `make clock_report` writes the clock wire length by layer, trunk and
+  leaf apart, to `reports/clock_layers.txt` of the build folder, and fails when trunk
+  wire below M6 exceeds pin access.
 - Sign-off: `make signoff` builds every stage to GDS, runs `signoff run` on the whole
   design and then `make checks`, the project's own scripts for what the command does not
   measure: insertion delay, skew and the clock layer report (scripts/clock_report.tcl),
   SLVT share, cell count, utilization and the keep-out (scripts/check_targets.py), the
   scan shift simulation (scripts/scan_shift.py), the floorplan and scan targets
   (scripts/check_floorplan.py) and the four-state run on RTL and on the final netlist
-  (scripts/four_state.sh). It takes hours and runs outside CI.
+  (scripts/four_state.sh). It takes hours and runs outside CI. The faults check of the
+  sign-off plants a bad input for each of these scripts (tests/cases/faults) and sees
+  it fail.
 - Power feed points: `python3 scripts/power_sources.py --odb build/dumbleyung_dr/floorplan.odb`
   rewrites signoff/dumbleyung_dr.sources.toml from the grid.
 - Vectors: `python3 model/gen_cases.py` rewrites tests/cases/.
