@@ -22,6 +22,7 @@ module dd_binner (
 
   output logic         fill_valid,       // bank taken in this cycle
   output logic [2:0]   fill_bank,
+  output logic [7:0]   fill_select,      // fill_bank one-hot, low without a write
   output logic         port_valid,       // write at the bank pins, one cycle later
   output logic [2:0]   port_bank,
   output logic [7:0]   port_addr,
@@ -205,10 +206,12 @@ module dd_binner (
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       fill_valid  <= 1'b0;
+      fill_select <= '0;
       port_valid  <= 1'b0;
       table_valid <= 1'b0;
     end else begin
       fill_valid  <= store;
+      fill_select <= store ? 8'd1 << position_bank : '0;
       port_valid  <= fill_valid;
       table_valid <= store;
     end

@@ -50,7 +50,7 @@ module dd_merge #(
 
   output logic                              reread_valid,
   output logic [9:0]                        reread_slot,
-  output logic [2:0]                        reread_slot_bank,
+  output logic [7:0]                        reread_slot_bank,   // one-hot
   input  logic                              reread_taken,
   input  logic [59:0]                       reread_stub,
 
@@ -455,7 +455,7 @@ module dd_merge #(
   always_ff @(posedge clk) begin
     if (issue) begin
       reread_slot      <= pick_slot;
-      reread_slot_bank <= pick_slot[9:7] + 3'(3 * pick_slot[6:4]) + pick_slot[2:0];
+      reread_slot_bank <= 8'd1 << 3'(pick_slot[9:7] + 3'(3 * pick_slot[6:4]) + pick_slot[2:0]);
       reread_layers <= pick_layers;
     end
     if (reread_valid & reread_taken) begin

@@ -15,6 +15,7 @@ module dd_sched #(
   input  logic [319:0]                   compare_counts,
   input  logic                           fill_valid,
   input  logic [2:0]                     fill_bank,
+  input  logic [7:0]                     fill_select,
 
   input  logic                           walk_valid,
   input  logic                           walk_busy,
@@ -46,7 +47,7 @@ module dd_sched #(
 
   input  logic                           reread_valid,
   input  logic [9:0]                     reread_slot,
-  input  logic [2:0]                     reread_slot_bank,
+  input  logic [7:0]                     reread_slot_bank,
   output logic                           reread_taken,
 
   output logic                           load_valid,
@@ -126,18 +127,19 @@ module dd_sched #(
   // The binner's fill write goes first, then the merger's re-read, and both
   // are known from registers at the start of the cycle.
   logic [2:0] reread_target;
-  logic [7:0] fill_onehot;
   logic [7:0] reread_onehot;
   logic [7:0] bank_free;
 
-  assign reread_target = reread_slot_bank;
-  assign reread_taken = reread_valid & ~(fill_valid & (fill_bank == reread_target));
-
-  for (genvar b = 0; b < 8; b++) begin : g_reserve
-    assign fill_onehot[b] = fill_valid & (fill_bank == 3'(b));
-    assign reread_onehot[b] = reread_taken & (reread_target == 3'(b));
-    assign bank_free[b] = ~fill_onehot[b] & ~reread_onehot[b];
+  always_comb begin
+    reread_target = '0;
+    for (int b = 0; b < 8; b++) begin
+      reread_target = reread_target | (reread_slot_bank[b] ? 3'(b) : 3'd0);
+    end
   end
+
+  assign reread_taken = reread_valid & ~|(fill_select & reread_slot_bank);
+  assign reread_onehot = reread_taken ? reread_slot_bank : '0;
+  assign bank_free = ~fill_select & ~reread_onehot;
 
   // LANE VIEW
   logic [LANES-1:0]      lane_oldest;
@@ -228,6 +230,8 @@ module dd_sched #(
   logic [GROUPS-1:0]     first [LANES];
   logic [LANES-1:0]      first_conflict;
   logic [6:0]            candidate_addr [LANES];   // bucket and upper half
+  logic [LANES-1:0][7:0] candidate_c;              // bucket column, one-hot
+  logic [LANES-1:0][7:0] candidate_p;              // bucket row, one-hot
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
@@ -242,6 +246,9 @@ module dd_sched #(
     logic [7:0]        upper;
     logic [GROUPS-1:0] column;
     logic              two_here;
+    logic              single_here;
+    logic [2:0]        column_pick;
+    logic [2:0]        row_pick;
     logic [7:0]        stay_request;
     logic [7:0]        move_request;
     logic [7:0]        stay_first;
@@ -271,7 +278,32 @@ module dd_sched #(
       .first (first[l])
     );
 
-    assign two_here = |(column & ~first[l]);
+    logic unused_none;
+
+    dd_one_hot_test #(.WIDTH(GROUPS)) u_two_here (
+      .bits        (column),
+      .none        (unused_none),
+      .at_most_one (single_here)
+    );
+
+    assign two_here = ~single_here;
+
+    // Bucket column and row of the first pending position, one-hot, for the
+    // multicast match of the next cycle
+    for (genvar i = 0; i < 3; i++) begin : g_near_pick
+      assign column_pick[i] = |first[l][6 * i +: 6];
+      assign row_pick[i] = first[l][2 * i] | first[l][2 * i + 1] | first[l][2 * i + 6] | first[l][2 * i + 7]
+                         | first[l][2 * i + 12] | first[l][2 * i + 13];
+    end
+
+    always_comb begin
+      candidate_c[l] = '0;
+      candidate_p[l] = '0;
+      for (int i = 0; i < 3; i++) begin
+        candidate_c[l] = candidate_c[l] | (column_pick[i] ? near_c[l][i] : '0);
+        candidate_p[l] = candidate_p[l] | (row_pick[i] ? near_p[l][i] : '0);
+      end
+    end
 
     assign base_c = ref_slot[l][9:7];
     assign base_p = ref_slot[l][6:4];
@@ -353,7 +385,9 @@ module dd_sched #(
   logic [7:0]            grant [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_keep
-    assign marked[l] = mark[l] & |(offer[l] & request[l]);
+    // A marked offer was chosen for the reference load, so it lies on the
+    // reference's bank while the load is still wanted.
+    assign marked[l] = mark[l] & load_wanted[l] & |offer[l];
     assign keep[l] = marked[l] & ~|(marked & ahead_of[l]);
     assign standing[l] = (mark[l] & ~keep[l]) ? '0 : offer[l];
   end
@@ -511,13 +545,27 @@ module dd_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only candidate reads are offered for multicast, so only their bucket is
+  // kept.
+  logic [7:0][7:0] read_c_next;
+  logic [7:0][7:0] read_p_next;
+
+  always_comb begin
     for (int b = 0; b < 8; b++) begin
-      for (int x = 0; x < 8; x++) begin
-        read_c[b][x] <= bank_addr[b][6:4] == 3'(x);
-        read_p[b][x] <= bank_addr[b][3:1] == 3'(x);
+      read_c_next[b] = '0;
+      read_p_next[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[l][b] && !load_wanted[l]) begin
+          read_c_next[b] = read_c_next[b] | candidate_c[l];
+          read_p_next[b] = read_p_next[b] | candidate_p[l];
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_c <= read_c_next;
+    read_p <= read_p_next;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_cast
@@ -927,6 +975,18 @@ module dd_sched #(
     end
   end
 
+  // Neighbour columns and rows of the selected slot, one-hot, with none past
+  // the edge of the bin map
+  logic [2:0][7:0] select_near_c;
+  logic [2:0][7:0] select_near_p;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      select_near_c[i] = 8'((9'd1 << ({1'b0, select_slot[9:7]} + 4'(i))) >> 1);
+      select_near_p[i] = 8'((9'd1 << ({1'b0, select_slot[6:4]} + 4'(i))) >> 1);
+    end
+  end
+
   // REGISTER UPDATE
   always_ff @(posedge clk) begin
     if (!rst_int_n || swap) begin
@@ -951,12 +1011,8 @@ module dd_sched #(
         ref_tag[l]  <= free_tag;
         ref_slot[l] <= select_slot;
         ref_bank[l] <= select_bank;
-        for (int i = 0; i < 3; i++) begin
-          for (int x = 0; x < 8; x++) begin
-            near_c[l][i][x] <= {1'b0, select_slot[9:7]} + 4'(i) == 4'(x + 1);
-            near_p[l][i][x] <= {1'b0, select_slot[6:4]} + 4'(i) == 4'(x + 1);
-          end
-        end
+        near_c[l]   <= select_near_c;
+        near_p[l]   <= select_near_p;
       end
       if (new_valid && new_lane[l]) begin
         pending[l] <= window;
@@ -1022,10 +1078,18 @@ module dd_sched #(
       lane_oldest[l] == (oldest_valid && ref_tag[l] == oldest_tag));
   end
 
+  for (genvar l = 0; l < LANES; l++) begin : g_mark_check
+    marked_on_load_bank: assert property (@(posedge clk) disable iff (!rst_int_n)
+      marked[l] == (mark[l] && (offer[l] & request[l]) != '0));
+  end
+
   one_load_per_cycle: assert property (@(posedge clk) disable iff (!rst_int_n)
     $onehot0(load_grants) && ((load_grants & ~keep) == '0));
   reread_bank_of_slot: assert property (@(posedge clk) disable iff (!rst_int_n)
-    reread_valid |-> reread_slot_bank == 3'(reread_slot[9:7] + 3'(3 * reread_slot[6:4]) + reread_slot[2:0]));
+    reread_valid |-> reread_target == 3'(reread_slot[9:7] + 3'(3 * reread_slot[6:4]) + reread_slot[2:0])
+                     && $onehot(reread_slot_bank));
+  fill_select_of_bank: assert property (@(posedge clk) disable iff (!rst_int_n)
+    fill_select == (fill_valid ? 8'd1 << fill_bank : 8'd0));
   reread_after_fill: assert property (@(posedge clk) disable iff (!rst_int_n)
     reread_taken |-> !(fill_valid && fill_bank == reread_target));
 

@@ -150,7 +150,7 @@ module dd_track_table (
     for (int g = 0; g < 8; g++) begin
       for (int i = 0; i < 8; i++) begin
         top_index[5:3] = top_index[5:3] | ((group_top[g] && i == 0) ? 3'(g) : 3'd0);
-        top_index[2:0] = top_index[2:0] | ((group_top[g] && group_bit[g][i]) ? 3'(i) : 3'd0);
+        top_index[2:0] = top_index[2:0] | (top_reversed[8 * g + i] ? 3'(i) : 3'd0);
       end
     end
   end

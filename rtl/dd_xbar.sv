@@ -32,10 +32,10 @@ module dd_xbar #(
   logic [7:0] reread_select;
 
   always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_select_n[l] <= ~(deliver_select[l] & {8{deliver_valid[l]}});
+    end
     for (int b = 0; b < 8; b++) begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_select_n[l][b] <= ~(deliver_valid[l] & deliver_select[l][b]);
-      end
       load_select_n[b]   <= ~(load_valid & (load_bank == 3'(b)));
       reread_select_n[b] <= ~(reread_read & (reread_bank == 3'(b)));
     end

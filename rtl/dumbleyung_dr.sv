@@ -122,6 +122,7 @@ module dumbleyung_dr #(
   logic         fill_half;
   logic         fill_valid;
   logic [2:0]   fill_bank;
+  logic [7:0]   fill_select;
   logic         port_valid;
   logic [2:0]   port_bank;
   logic [7:0]   port_addr;
@@ -157,6 +158,7 @@ module dumbleyung_dr #(
     .fill_half               (fill_half),
     .fill_valid              (fill_valid),
     .fill_bank               (fill_bank),
+    .fill_select             (fill_select),
     .port_valid              (port_valid),
     .port_bank               (port_bank),
     .port_addr               (port_addr),
@@ -238,7 +240,7 @@ module dumbleyung_dr #(
   logic [2:0]                     load_bank;
   logic                           reread_valid;
   logic [9:0]                     reread_slot;
-  logic [2:0]                     reread_slot_bank;
+  logic [7:0]                     reread_slot_bank;
   logic                           reread_taken;
   logic                           reread_read;
   logic [2:0]                     reread_bank;
@@ -258,6 +260,7 @@ module dumbleyung_dr #(
     .compare_counts   (compare_counts),
     .fill_valid       (fill_valid),
     .fill_bank        (fill_bank),
+    .fill_select      (fill_select),
     .walk_valid       (walk_valid),
     .walk_busy        (walk_busy),
     .walk_slot        (walk_slot),
