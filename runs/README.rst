@@ -178,3 +178,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - none
      - budget 75,000 (first pass 160,289 by instance path)
      - estimate about 27,000 with macros
+   * - r16 reworked RTL
+     - reworked engine (b475113 to b7a1061)
+     - bench, synthesis, paths without wires; floorplan with unit regions (scratch)
+     - -232 at SS without wires
+     - -223 without wires
+     - not timed
+     - not routed
+     - not routed
+     - 110,798 synthesised (27,265 flops)
+     - 16,600 synthesised

@@ -10,16 +10,15 @@ sign off at end of life.
 
 ![Routed frozen RTL, M1 to M7 from the GDS, run r11](runs/r11_route.png)
 
-**Status: RTL frozen, routed once, not signed off.** The RTL passes every testbench
-run, meets the throughput target and is frozen with its outline (342.576 x 228.420 um).
-The design is about three times the cell estimate and misses the clock period by about
-1.5 ns at SS on routed wires. Run r11 took it through every stage to detailed routing, which leaves 107,287
-violations after the router's first two iterations. Run r12 found and mended a short between the
-supply nets in the grid, and r13 put the rail stacks' M4 pads on the tracks. Run r14
-is the first whole sign-off run with a verdict, on r11's routed database and GDS:
-SIGNOFF OPEN after 5 h 8 min with four jobs, 19 checks passed and size, rtl, routing,
-ir, drc, lvs, slack, clocks and electrical open, each in signoff/pending with its figure.
-runs/signoff.csv holds its figures.
+**Status: engine reworked, RTL not frozen, not signed off.** The first pass (RTL frozen
+at e4ae54f, runs r07 to r14) was about three times the cell estimate and missed the
+period by about 1.5 ns at SS on routed wires, so the freeze was lifted for one rework
+of the compare engine (runs/r15_rework_plan.rst). The reworked RTL (b475113 to b7a1061)
+passes every testbench run with a workload slot of 436 cycles, synthesises to about
+111,000 cells against the bar of 75,000, and misses the period by about 230 ps at SS
+before placement, all of it in the scheduler's grant (runs/r16_reworked_rtl.rst). No
+layout of the reworked RTL has been built beyond CI's global placement on the frozen
+outline, so the layout figures below are still the first pass's (r11 to r14).
 What is open is listed in signoff/pending and in runs/.
 
 ## Targets and measured results
@@ -29,8 +28,10 @@ are from the frozen RTL (commit e4ae54f and its merge).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 438 cycles | frozen, `signoff --only bench` (s2_bench) |
-| Modelled slot at the chosen LANES | 420 cycles | 372 to 405 (LANES 10) | `python3 model/dd_cycles.py` |
+| Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 436 cycles | reworked RTL 9175642, `signoff --only design,bench,coverage,mutants` (r16) |
+| Modelled slot at the chosen LANES | 420 cycles | 368 to 413 (LANES 10, reworked rules) | `python3 model/dd_cycles.py` (r16) |
+| Synthesised cells of the reworked RTL | 75,000 | 110,798 (27,265 flops); the scheduler about 50,000 of them | b7a1061, `make synth` (r16) |
+| Setup at SS before placement, no wires | WNS >= 0 | -232 ps (worst in the scheduler's grant) | b7a1061 logic, scratch OpenSTA run (r16) |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
 | Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
 | Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
@@ -40,14 +41,22 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Starting utilization | 50% | 50.0% (die 342.576 x 228.420 um), 62.3% after repair | frozen, r11, scripts/check_floorplan.py |
 | Keep-out, no cell or shape below M8 | none | none | frozen, r11, scripts/check_targets.py |
 | Scan shift through 16 chains, four-state reset | pass | pass on the final netlist | frozen, r11 |
-| Line and branch coverage | 90% | 99.8% lines, 99.4% branches | frozen, s2_bench |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control | frozen, `--only mutants` (tb_s3/final) |
+| Line and branch coverage | 90% | 99.8% lines, 99.7% branches | reworked RTL 9175642 (r16) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) in control | reworked RTL 9175642 (r16) |
 | Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12, r13 and r14 |
 | Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r14 on r11 |
 | DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS, and 89,463 markers of the router's checker with 25,941 shorts and no open in the routing check (whole sign-off run of r14); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12, r13 and r14 |
 
 ## Open items
 
+- Reworked RTL: about 111,000 synthesised cells against 75,000, of which about 50,000
+  in the scheduler against its budget of 24,000 (multicast, open bits and candidate
+  window); the scheduler's grant is 22 to 26 cells deep against the period's 17 to 18
+  without wires (runs/r16_reworked_rtl.rst). It has not been placed with repair yet: a
+  floorplan with a region per unit at the new area worked, and timing-driven placement
+  inside the regions diverged (GPL-0307) after 62 minutes, so that flow change is not
+  committed and the flow still uses the frozen outline. The items below are the first
+  pass's.
 - Size: the tables, stores and queues are flops, and ASAP7 flops have no enable. Clock
   gates inferred for every enable group of eight or more flops keep the mux count down,
   and the design is still about 3.2 times the estimate.
