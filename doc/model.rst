@@ -516,28 +516,28 @@ at most as many cycles as there are live references and the engine cannot deadlo
 Figures
 ~~~~~~~
 
-Workload, reworked rules (``python3 model/dd_cycles.py --lanes 10 9 8 --store 8 --ring
+Workload, reworked rules with stale offers passed over (``python3 model/dd_cycles.py --lanes 10 9 8 --store 8 --ring
 32``, then 10 lanes with stores 6 and 10 and with rings 16 and 20):
 
 .. code-block:: text
 
    lanes  store  ring  slot cycles  busiest bank  multicast  wasted reads  loser reads  candidate reads  re-reads  store peak  live peak  survivors
-      10      8    32      365-412       284-315    366-561       142-240         7-22        1621-1880      4-11           8         27  match
-       9      8    32      385-430       295-325    305-443       143-239         7-21        1700-1934      4-11           8         23  match
-       8      8    32      411-454       303-338    201-330       140-234        10-23        1766-2025      4-11           8         26  match
-      10      6    32      369-421       290-318    359-511       148-226         5-23        1626-1893      3-10           6         26  match
-      10     10    32      361-412       286-315    366-561       142-240         7-18        1616-1880      4-11           9         27  match
-      10      8    16      380-442       285-327    332-531       131-215        11-25        1625-1884      4-11           8         14  match
-      10      8    20      367-421       284-323    352-544       143-225         8-22        1616-1875      3-11           7         18  match
+      10      8    32      368-413       284-329    361-517       156-234         6-23        1630-1902      3-11           8         24  match
+       9      8    32      387-438       291-327    296-422       136-231         9-21        1698-1951      3-10           8         25  match
+       8      8    32      409-459       303-339    192-332       141-222         9-22        1741-2018      3-11           8         23  match
+      10      6    32      367-417       285-322    356-536       152-230         7-22        1644-1885      3-11           6         25  match
+      10     10    32      368-413       284-329    361-517       156-234         6-23        1630-1902      3-11           8         24  match
+      10      8    16      375-439       289-326    333-503       125-240         9-19        1635-1918      4-10           8         14  match
+      10      8    20      368-426       284-324    374-531       149-242         9-22        1627-1900      4-11           8         18  match
 
 Only 10 lanes stay within the specification's 420 cycles. With a next register in
 each lane (a second reference waiting behind the active one) the same runs gave 383 to
 414 cycles at 10 lanes, 391 to 450 at 9 and 405 to 466 at 8, so one reference per lane
 costs nothing and saves a mask, a stub word and the promotion logic per lane. A store
-of 8 entries gives nearly the same figures as 10, whose peak is 9, so each lane gets 8.
-Six entries cost up to 9 cycles in one event. The ring stays at 32 places, because 16
-places cost up to 30 cycles per event. Per lane, the store peaks over the ten events
-are 7 7 7 8 7 8 7 7 7 7 (``--per-event``).
+of 10 entries gives the same figures as 8, since the peak is 8, so each lane gets 8.
+Six entries cost up to 4 cycles in one event. The ring stays at 32 places, because 16
+places cost up to 26 cycles per event. Per lane, the store peaks over the ten events
+are 7 7 7 7 7 8 7 7 7 7 (``--per-event``).
 
 ``python3 model/dd_cycles.py --lanes 10 --store 8 --ring 32 --relax``:
 
@@ -545,19 +545,19 @@ are 7 7 7 8 7 8 7 7 7 7 (``--per-event``).
 
 
    rule relaxed alone at 10 lanes, store 8, ring 32                              slot max  change
-   none                                                                               412       -
-   fill writes never block reads                                                      401     -11
-   reference loads take no bank or lane cycle                                         389     -23
-   reference selection skips losers and assigns to every free lane in one cycle       412      +0
-   commit takes every provisional loser in one cycle                                  414      +2
-   output FIFO reads and writes never share a port                                    411      -1
-   no SRAM bypass in the output buffer                                                431     +19
-   no multicast                                                                       491     +79
-   commit ring of 64 places (62 live references)                                      412      +0
-   lane offers the bank that holds most of its pending reads                          421      +9
-   banks go to lanes in rotating order instead of age order                           428     +16
-   final duplicates bring no stub word, so every fold winner is read again            417      +5
-   the kept reference load takes its bank only when no older lane offers it           479     +67
+   none                                                                               413       -
+   fill writes never block reads                                                      396     -17
+   reference loads take no bank or lane cycle                                         391     -22
+   reference selection skips losers and assigns to every free lane in one cycle       410      -3
+   commit takes every provisional loser in one cycle                                  410      -3
+   output FIFO reads and writes never share a port                                    412      -1
+   no SRAM bypass in the output buffer                                                432     +19
+   no multicast                                                                       491     +78
+   commit ring of 64 places (62 live references)                                      413      +0
+   lane offers the bank that holds most of its pending reads                          424     +11
+   banks go to lanes in rotating order instead of age order                           422      +9
+   final duplicates bring no stub word, so every fold winner is read again            413      +0
+   the kept reference load takes its bank only when no older lane offers it           472     +59
 
 The model's figures move by a few cycles with any change of rule, so a single relaxed
 rule can also cost cycles. Every case in ``tests/cases/`` gives the survivors of the
