@@ -298,7 +298,7 @@ are written from the specification by the reference model's case generator.
      - A lane holds one reference. A new one is assigned only to an empty
        lane, and its stub word is written at the end of g+5 at the earliest,
        two cycles after the last compare of the previous reference. The
-       model gives 365 to 412 cycles with this rule against 383 to 414 with
+       model gave 365 to 412 cycles with this rule against 383 to 414 with
        a next register.
      - ``lane_reuse``. Model report. Assertion in the lane on the write of
        the stub word while a read is in flight.
