@@ -61,8 +61,8 @@
       "+case=mixed +ready=40 +seed=1",
       "+case=overflow +ready=60 +seed=3",
       "+case=framing+lane_reuse",
-      "+case=config+stale_half",
-      "+case=reset_clk +ready=60 +seed=2",
+      "+case=config+stale_half+table_edge",
+      "+case=reset_clk+reset_flight +ready=60 +seed=2",
       "+case=reset_apb+reread_fill",
       "+case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight",
       "+case=dense+crowd+ring_cancel",

@@ -1236,6 +1236,78 @@ def case_reread_fill():
     return items
 
 
+def flight_block(rng, stubs):
+    """Full buckets over a 3 by 3 block around bucket (3, 3), whose top track sits in the
+    centre, so at threshold 0 the first reference reads every other slot of the block."""
+    made = [(rng.randrange(1, 60), c, p) for c in range(2, 5) for p in range(2, 5) for _ in range(16)]
+    rng.shuffle(made)
+    centre = next(n for n, (_, c, p) in enumerate(made) if (c, p) == (3, 3))
+    made[centre] = (63, 3, 3)
+    return [record(rng, quality, c, p, stubs.fresh()) for quality, c, p in made]
+
+
+def flight_cover(rng, stubs):
+    """Forty high-ranked tracks away from the block, then a low-ranked track in every slot
+    of it. Every track survives at threshold 6."""
+    edge = [(7, p) for p in range(8)] + [(c, 7) for c in range(7)]
+    high = [record(rng, rng.randrange(40, 64), *rng.choice(edge), stubs.fresh()) for _ in range(40)]
+    low = [record(rng, rng.randrange(0, 32), c, p, stubs.fresh())
+           for c in range(2, 5) for p in range(2, 5) for _ in range(16)]
+    rng.shuffle(low)
+    return high + low
+
+
+def case_reset_flight():
+    rng = random.Random(251)
+    items = []
+    for number, cut_at in enumerate((20, 20, 45, 45, 70, 70, 95, 95)):
+        items += [write(dm.ADDR_THRESHOLD, 0)]
+        items += event(0x4200 + 3 * number, flight_block(rng, LayerStubs(rng)))
+        cut = [record(rng, rng.randrange(64), rng.randrange(8), rng.randrange(8), random_stubs(rng))
+               for _ in range(cut_at + 10)]
+        items += [word(header(0x4201 + 3 * number))] + [word(t) for t in cut[:cut_at]]
+        items += [reset(dm.RESET_CLK)]
+        items += [word(t) for t in cut[cut_at:]] + [word(trailer())]
+        items += [write(dm.ADDR_THRESHOLD, 6)]
+        items += event(0x4202 + 3 * number, flight_cover(rng, LayerStubs(rng)))
+        items += [drain()]
+    items += counter_reads()
+    return items
+
+
+def edge_pair(rng, cells, extra):
+    """An event that ends with four quality 63 tracks, alone in their buckets, and one in
+    which each of those slots holds a low-ranked duplicate of the track beside it. A walk
+    that takes the four table entries below the second event reaches a low track first."""
+    stubs = LayerStubs(rng)
+    lead = [record(rng, rng.randrange(10, 40), 7, p, stubs.fresh()) for p in range(0, 8, 2)]
+    lead += [record(rng, 63, c, p, stubs.fresh()) for c, p in cells]
+    stubs = LayerStubs(rng)
+    follow = [record(rng, 63, 0, 7, stubs.fresh())]
+    for c, p in cells:
+        own = stubs.fresh()
+        follow += [record(rng, rng.randrange(1, 20), c, p, own), record(rng, rng.randrange(40, 60), c, p, own)]
+    follow += [record(rng, rng.randrange(20, 40), 7, 7 - (n % 4), stubs.fresh()) for n in range(extra)]
+    return lead, follow
+
+
+def case_table_edge():
+    rng = random.Random(257)
+    items = []
+    # The second events hold 16, 19, 24, 27 and 34 tracks, so the count modulo 16 is 0, 3, 8, 11
+    # and 2, and each of the four entries below the event is reached in a table chunk that is
+    # partly the event's.
+    plan = [([(1, 1), (3, 4), (5, 2), (2, 6)], 7), ([(0, 0), (4, 4), (6, 1), (1, 5)], 10),
+            ([(2, 2), (5, 5), (3, 0), (0, 3)], 15), ([(6, 6), (1, 3), (4, 1), (3, 6)], 18),
+            ([(1, 2), (4, 5), (6, 0), (2, 4)], 25)]
+    for number, (cells, extra) in enumerate(plan):
+        items += [write(dm.ADDR_THRESHOLD, 2 + number % 3)]
+        lead, follow = edge_pair(rng, cells, extra)
+        items += event(0x4300 + 2 * number, lead) + event(0x4301 + 2 * number, follow)
+    items += [drain(), read(dm.ADDR_EVENTS_OUT)]
+    return items
+
+
 CASES = [
     ("workload", case_workload),
     ("mixed", case_mixed),
@@ -1258,6 +1330,8 @@ CASES = [
     ("cancel_flight", case_cancel_flight),
     ("ring_cancel", case_ring_cancel),
     ("reread_fill", case_reread_fill),
+    ("reset_flight", case_reset_flight),
+    ("table_edge", case_table_edge),
 ]
 
 

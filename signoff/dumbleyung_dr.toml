@@ -239,4 +239,4 @@ fails = "bench:run/case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight"
 
 [[fault]]
 patch = "tests/cases/faults/reset_one_domain.patch"
-fails = "bench:run/case=reset_clk,ready=60,seed=2"
+fails = "bench:run/case=reset_clk+reset_flight,ready=60,seed=2"
