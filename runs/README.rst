@@ -180,11 +180,11 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - estimate about 27,000 with macros
    * - r16 reworked RTL
      - reworked engine (b475113 to b7a1061)
-     - bench, synthesis, paths without wires; floorplan with unit regions (scratch)
-     - -232 at SS without wires
-     - -223 without wires
+     - bench, synthesis, paths without wires; floorplan with unit regions (scratch); placement repair on the frozen outline
+     - -232 at SS without wires; -612 after placement repair
+     - -223 without wires; -1,411 after placement repair
      - not timed
      - not routed
      - not routed
-     - 110,798 synthesised (27,265 flops)
+     - 110,798 synthesised (27,265 flops); 151,864 after repair
      - 16,600 synthesised

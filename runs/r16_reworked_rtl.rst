@@ -1,11 +1,11 @@
-Reworked RTL: throughput, synthesis and paths without wires (r16)
-=================================================================
+Reworked RTL: throughput, synthesis and paths at SS (r16)
+=========================================================
 
 The reworked engine of the rework plan (r15) is in the RTL from commit b475113 on, and
 commits 9175642 and b7a1061 shorten its paths. This record covers the throughput fixes
 that brought the workload slot under its bound, the synthesis of the reworked RTL
-against the per-unit budget, and its paths at SS before placement. No reworked netlist
-has been placed with repair yet, so there is no placed slack and the RTL is not frozen.
+against the per-unit budget, and its paths at SS, without wires and after placement
+repair on the frozen outline. The RTL is not frozen.
 
 Throughput
 ----------
@@ -54,7 +54,10 @@ the next one as well.
 The slots come from Verilator runs of the 12 bench runs. ``signoff run --only
 design,bench,coverage,mutants -j 4`` on 9175642 passed all four checks with
 ``bench_slot_cycles`` 436, 99.8% of lines and 99.7% of branches, and 27 of 30 mutants
-(17 of 20 in control). Its six survivors are listed in the verification plan.
+(17 of 20 in control). Its six survivors are listed in the verification plan, which
+also gives the two cases added for them. The CI run of 13ba22d on a clean clone
+passed the same checks with 99.8% of lines, 99.7% of branches and 26 of 30 mutants
+(18 of 20 in control) of the draw on that RTL.
 
 Synthesis against the budget
 ----------------------------
@@ -214,10 +217,32 @@ flow changes not committed) gave a die of 306.936 x 204.660 um against the froze
 342.576 x 228.420 um, with a region per unit at a density of 0.66 and below. Timing-driven
 global placement inside those regions stopped after 62 minutes with GPL-0307 (divergence).
 The committed flow keeps the frozen outline and places on wire length, which is what CI
-runs. Placed timing of the reworked RTL is the next run.
+runs.
+
+On the global placement of a CI run of b7a1061 (frozen outline, 40.5% utilization),
+``make place`` gave these figures at SS with the end-of-life derates and ideal clocks:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 13594 slew violations.
+   [INFO RSZ-0038] Inserted 41349 buffers in 13971 nets.
+   wns max -856.76                 (after repair_design)
+   [INFO RSZ-0094] Found 5725 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   wns max -612.45
+   tns max -1410913.50
+   cells 151864: RVT 95644, LVT 45549, SLVT 10671 (7.0%)
+
+Repair added 41,066 cells (37%, against the plan's 10%), most of them buffers on long
+wires across the larger frozen outline, and the stage's timing repair ran three passes
+on the worst endpoint only. The worst paths are the scheduler's candidate window
+(``u_sched.new_slot`` to the pending masks, -612 ps) and its grant
+(``u_binner.fill_select`` to ``u_sched.read_c``, -597 ps), so both stay over the
+period by about 600 ps once placed, against -232 ps without wires.
 
 Not run
 -------
 
-Placement repair, the clock tree, routing and every layout check on the reworked RTL;
+Placement in the new outline, the clock tree, routing and every layout check on the
+reworked RTL;
 the equivalence proof of its netlist; the scan shift run on it.

@@ -16,9 +16,10 @@ period by about 1.5 ns at SS on routed wires, so the freeze was lifted for one r
 of the compare engine (runs/r15_rework_plan.rst). The reworked RTL (b475113 to b7a1061)
 passes every testbench run with a workload slot of 436 cycles, synthesises to about
 111,000 cells against the bar of 75,000, and misses the period by about 230 ps at SS
-before placement, all of it in the scheduler's grant (runs/r16_reworked_rtl.rst). No
-layout of the reworked RTL has been built beyond CI's global placement on the frozen
-outline, so the layout figures below are still the first pass's (r11 to r14).
+before placement and by about 610 ps after placement repair on the frozen outline, all
+of it in the scheduler (runs/r16_reworked_rtl.rst). No layout of the reworked RTL has
+been built beyond that placement, so the other layout figures below are still the
+first pass's (r11 to r14).
 What is open is listed in signoff/pending and in runs/.
 
 ## Targets and measured results
@@ -32,6 +33,7 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Modelled slot at the chosen LANES | 420 cycles | 368 to 413 (LANES 10, reworked rules) | `python3 model/dd_cycles.py` (r16) |
 | Synthesised cells of the reworked RTL | 75,000 | 110,798 (27,265 flops); the scheduler about 50,000 of them | b7a1061, `make synth` (r16) |
 | Setup at SS before placement, no wires | WNS >= 0 | -232 ps (worst in the scheduler's grant) | b7a1061 logic, scratch OpenSTA run (r16) |
+| Setup at SS after placement repair | WNS >= -50 ps, repair within 10% of cells | -612 ps, 151,864 cells (+37%), frozen outline, wire-length placement | b7a1061, `make place` on a CI build (r16) |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
 | Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
 | Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
@@ -41,8 +43,8 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Starting utilization | 50% | 50.0% (die 342.576 x 228.420 um), 62.3% after repair | frozen, r11, scripts/check_floorplan.py |
 | Keep-out, no cell or shape below M8 | none | none | frozen, r11, scripts/check_targets.py |
 | Scan shift through 16 chains, four-state reset | pass | pass on the final netlist | frozen, r11 |
-| Line and branch coverage | 90% | 99.8% lines, 99.7% branches | reworked RTL 9175642 (r16) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) in control | reworked RTL 9175642 (r16) |
+| Line and branch coverage | 90% | 99.8% lines (1,018 of 1,020), 99.7% branches (382 of 383) | 13ba22d, CI run on a clean clone (r16) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) in control | 13ba22d, CI run on a clean clone (r16) |
 | Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12, r13 and r14 |
 | Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r14 on r11 |
 | DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS, and 89,463 markers of the router's checker with 25,941 shorts and no open in the routing check (whole sign-off run of r14); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12, r13 and r14 |
