@@ -6,7 +6,6 @@
     "rtl/dd_sram_256x64.sv",
     "rtl/dd_sram_128x64.sv",
     "rtl/dd_first_one.sv",
-    "rtl/dd_slot_decode.sv",
     "rtl/dd_one_hot_test.sv",
     "rtl/dd_trk_in.sv",
     "rtl/dd_binner.sv",

@@ -125,7 +125,9 @@ module dd_sched #(
 
   // BANK RESERVATIONS
   // The binner's fill write goes first, then the merger's re-read, and both
-  // are known from registers at the start of the cycle.
+  // are known from registers at the start of the cycle. The re-read's bank
+  // select is one-hot, so a bank is free unless it is written or re-read,
+  // without waiting for the re-read's own test against the fill.
   logic [2:0] reread_target;
   logic [7:0] reread_onehot;
   logic [7:0] bank_free;
@@ -138,19 +140,22 @@ module dd_sched #(
   end
 
   assign reread_taken = reread_valid & ~|(fill_select & reread_slot_bank);
-  assign reread_onehot = reread_taken ? reread_slot_bank : '0;
-  assign bank_free = ~fill_select & ~reread_onehot;
+  assign reread_onehot = {8{reread_valid}} & reread_slot_bank & ~fill_select;
+  assign bank_free = ~fill_select & ~({8{reread_valid}} & reread_slot_bank);
 
   // LANE VIEW
   logic [LANES-1:0]      lane_oldest;
   logic [LANES-1:0]      load_wanted;
   logic [LANES-1:0]      may_receive;
+  logic [LANES-1:0]      offer_ready;         // loaded, not cancelled and may receive
   logic [LANES-1:0][7:0] candidate_banks;
   logic [LANES-1:0][7:0] request;
+  logic [LANES-1:0]      granted;             // own grant of this cycle
   logic [LANES-1:0]      granted_before;      // own grant registered last cycle
   logic [LANES-1:0]      reserved_before;     // that grant reserved a store entry
   logic [LANES-1:0]      delivered_before;    // a reserved read was delivered last cycle
   logic [LANES-1:0]      cast_room;
+  logic [7:0]            load_onehot [LANES];  // reference bank, one-hot
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_view
     assign load_wanted[l] = ref_valid[l] & ~ref_loaded[l] & ~cancelled[l];
@@ -176,11 +181,14 @@ module dd_sched #(
       assign candidate_banks[l][b] = |column;
     end
 
+    assign load_onehot[l] = 8'd1 << ref_bank[l];
+    assign offer_ready[l] = ref_valid[l] & ref_loaded[l] & ~victim_lane[l] & may_receive[l];
+
     always_comb begin
       request[l] = '0;
       if (load_wanted[l]) begin
-        request[l][ref_bank[l]] = 1'b1;
-      end else if (ref_valid[l] && ref_loaded[l] && may_receive[l] && !cancelled[l]) begin
+        request[l] = load_onehot[l];
+      end else if (offer_ready[l]) begin
         request[l] = candidate_banks[l];
       end
     end
@@ -189,37 +197,34 @@ module dd_sched #(
   // AGE ORDER
   // Lanes are ordered by the age of their references. Tags are handed out in
   // rank order around the commit ring, so the age is the distance of the tag
-  // from the oldest one. The order is computed from this cycle's registers
-  // and used in the next cycle, which keeps the comparison out of the grant.
-  logic [TAG_BITS-1:0] age [LANES];
+  // from the oldest one. The distances are registered, and the order is
+  // computed from them and used in the next cycle, which keeps the
+  // subtraction and the comparison out of the grant.
+  logic [TAG_BITS-1:0] age [LANES];           // tag minus the oldest tag
   logic [LANES-1:0]    ahead_of [LANES];      // ahead_of[i][j]: lane j sits ahead of lane i
-
-  for (genvar l = 0; l < LANES; l++) begin : g_age
-    assign age[l] = ref_tag[l] - oldest_tag;
-  end
+  logic [LANES-1:0]    ahead_next [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_order
-    logic [LANES-1:0] ahead;
-
     for (genvar j = 0; j < LANES; j++) begin : g_pair
       if (i == j) begin : g_self
-        assign ahead[j] = 1'b0;
+        assign ahead_next[i][j] = 1'b0;
       end else begin : g_other
-        assign ahead[j] = ref_valid[j] & (~ref_valid[i] | (age[j] < age[i]))
-                        | (~ref_valid[j] & ~ref_valid[i] & (j < i));
+        assign ahead_next[i][j] = ref_valid[j] & (~ref_valid[i] | (age[j] < age[i]))
+                                | (~ref_valid[j] & ~ref_valid[i] & (j < i));
       end
     end
 
     always_ff @(posedge clk) begin
-      ahead_of[i] <= ahead;
+      ahead_of[i] <= ahead_next[i];
     end
   end
 
   // BANK PROPOSALS
   // Every lane offers one bank, chosen in the previous cycle, twice: as if
   // its offer of that cycle were refused and as if it were granted. A lane
-  // that was granted last cycle offers the second choice. The first pending
-  // position is searched only in the offered bank.
+  // that was granted last cycle offers the second choice, and that offer is
+  // registered already selected. The first pending position is searched only
+  // in the offered bank.
   logic [2:0]            turn;
   logic [LANES-1:0][7:0] propose_stay;
   logic [LANES-1:0][7:0] propose_move;
@@ -228,10 +233,12 @@ module dd_sched #(
   logic [LANES-1:0][7:0] offer;
   logic [LANES-1:0]      mark;
   logic [GROUPS-1:0]     first [LANES];
-  logic [LANES-1:0]      first_conflict;
-  logic [6:0]            candidate_addr [LANES];   // bucket and upper half
+  logic [2:0]            first_c [LANES];      // bucket column of the first position, one-hot
+  logic [2:0]            first_p [LANES];      // bucket row, one-hot
+  logic [LANES-1:0]      first_h;              // upper half
   logic [LANES-1:0][7:0] candidate_c;              // bucket column, one-hot
   logic [LANES-1:0][7:0] candidate_p;              // bucket row, one-hot
+  logic [6:0]            candidate_addr [LANES];   // bucket and upper half
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
@@ -245,21 +252,19 @@ module dd_sched #(
     logic [2:0]        start;
     logic [7:0]        upper;
     logic [GROUPS-1:0] column;
-    logic              two_here;
     logic              single_here;
-    logic [2:0]        column_pick;
-    logic [2:0]        row_pick;
     logic [7:0]        stay_request;
-    logic [7:0]        move_request;
+    logic [7:0]        next_request;
     logic [7:0]        stay_first;
     logic [7:0]        stay_upper;
-    logic [7:0]        move_first;
-    logic [7:0]        move_upper;
+    logic [7:0]        next_first;
+    logic [7:0]        next_upper;
+    logic [7:0]        stay_choice;
+    logic [7:0]        next_choice;
+    logic [7:0]        move_choice;
     logic [2:0]        base_c;
     logic [2:0]        base_p;
-    logic [6:0]        addr;
 
-    assign proposal[l] = granted_before[l] ? propose_move[l] : propose_stay[l];
     assign offer[l] = proposal[l] & bank_free;
     assign mark[l] = ~granted_before[l] & mark_stay[l];
 
@@ -273,10 +278,36 @@ module dd_sched #(
       end
     end
 
-    dd_first_one #(.WIDTH(GROUPS)) u_first (
-      .bits  (column),
-      .first (first[l])
-    );
+    // First pending position: bucket column first, then row, then half
+    logic [8:0] bucket_any;
+    logic [8:0] bucket_low;                  // lower half pending
+    logic [2:0] column_any;
+    logic [2:0] row_first [3];
+    logic [8:0] bucket_first;
+
+    for (genvar n = 0; n < 9; n++) begin : g_bucket_any
+      assign bucket_low[n] = column[2 * n];
+      assign bucket_any[n] = column[2 * n] | column[2 * n + 1];
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_column_any
+      assign column_any[k] = |bucket_any[3 * k +: 3];
+      assign row_first[k] = {bucket_any[3 * k + 2] & ~bucket_any[3 * k + 1] & ~bucket_any[3 * k],
+                             bucket_any[3 * k + 1] & ~bucket_any[3 * k], bucket_any[3 * k]};
+    end
+
+    assign first_c[l] = {column_any[2] & ~column_any[1] & ~column_any[0],
+                         column_any[1] & ~column_any[0], column_any[0]};
+    assign first_p[l] = (first_c[l][0] ? row_first[0] : 3'd0) | (first_c[l][1] ? row_first[1] : 3'd0)
+                      | (first_c[l][2] ? row_first[2] : 3'd0);
+
+    for (genvar n = 0; n < 9; n++) begin : g_bucket_first
+      assign bucket_first[n] = first_c[l][n / 3] & row_first[n / 3][n % 3];
+      assign first[l][2 * n] = bucket_first[n] & bucket_low[n];
+      assign first[l][2 * n + 1] = bucket_first[n] & ~bucket_low[n];
+    end
+
+    assign first_h[l] = |(bucket_first & ~bucket_low);
 
     logic unused_none;
 
@@ -286,22 +317,12 @@ module dd_sched #(
       .at_most_one (single_here)
     );
 
-    assign two_here = ~single_here;
-
-    // Bucket column and row of the first pending position, one-hot, for the
-    // multicast match of the next cycle
-    for (genvar i = 0; i < 3; i++) begin : g_near_pick
-      assign column_pick[i] = |first[l][6 * i +: 6];
-      assign row_pick[i] = first[l][2 * i] | first[l][2 * i + 1] | first[l][2 * i + 6] | first[l][2 * i + 7]
-                         | first[l][2 * i + 12] | first[l][2 * i + 13];
-    end
-
     always_comb begin
       candidate_c[l] = '0;
       candidate_p[l] = '0;
       for (int i = 0; i < 3; i++) begin
-        candidate_c[l] = candidate_c[l] | (column_pick[i] ? near_c[l][i] : '0);
-        candidate_p[l] = candidate_p[l] | (row_pick[i] ? near_p[l][i] : '0);
+        candidate_c[l] = candidate_c[l] | (first_c[l][i] ? near_c[l][i] : '0);
+        candidate_p[l] = candidate_p[l] | (first_p[l][i] ? near_p[l][i] : '0);
       end
     end
 
@@ -309,15 +330,13 @@ module dd_sched #(
     assign base_p = ref_slot[l][6:4];
 
     always_comb begin
-      addr = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (first[l][g]) begin
-          addr = addr | {base_c + 3'(g / 6) - 3'd1, base_p + 3'((g / 2) % 3) - 3'd1, 1'(g % 2)};
-        end
+      candidate_addr[l] = '0;
+      for (int i = 0; i < 3; i++) begin
+        candidate_addr[l][6:4] = candidate_addr[l][6:4] | (first_c[l][i] ? base_c + 3'(i) - 3'd1 : 3'd0);
+        candidate_addr[l][3:1] = candidate_addr[l][3:1] | (first_p[l][i] ? base_p + 3'(i) - 3'd1 : 3'd0);
       end
+      candidate_addr[l][0] = first_h[l];
     end
-
-    assign candidate_addr[l] = addr;
 
     // Rotating start, one bank further each cycle
     assign start = 3'(l) + turn + 3'd1;
@@ -326,16 +345,13 @@ module dd_sched #(
       assign upper[b] = 3'(b) >= start;
     end
 
-    // Requests after a grant of this cycle's proposal
+    // A granted offer leaves the requests unless its bank holds a second
+    // pending position, and then the second choice is the first one. The
+    // search runs without the offered bank and the test picks its result at
+    // the end, which keeps the test off the search.
     assign stay_request = request[l];
-
-    always_comb begin
-      if (load_wanted[l]) begin
-        move_request = candidate_banks[l] & {8{may_receive[l]}};
-      end else begin
-        move_request = request[l] & ~(proposal[l] & ~{8{two_here}});
-      end
-    end
+    assign next_request = load_wanted[l] ? candidate_banks[l] & {8{may_receive[l]}}
+                                         : request[l] & ~proposal[l];
 
     // First request at or after the start, else the first one
     dd_first_one #(.WIDTH(8)) u_stay_upper (
@@ -348,24 +364,30 @@ module dd_sched #(
       .first (stay_first)
     );
 
-    dd_first_one #(.WIDTH(8)) u_move_upper (
-      .bits  (move_request & upper),
-      .first (move_upper)
+    dd_first_one #(.WIDTH(8)) u_next_upper (
+      .bits  (next_request & upper),
+      .first (next_upper)
     );
 
-    dd_first_one #(.WIDTH(8)) u_move_first (
-      .bits  (move_request),
-      .first (move_first)
+    dd_first_one #(.WIDTH(8)) u_next_first (
+      .bits  (next_request),
+      .first (next_first)
     );
+
+    assign stay_choice = ((stay_request & upper) != '0) ? stay_upper : stay_first;
+    assign next_choice = ((next_request & upper) != '0) ? next_upper : next_first;
+    assign move_choice = (!load_wanted[l] && !single_here) ? stay_choice : next_choice;
 
     always_ff @(posedge clk) begin
       if (!rst_int_n) begin
         propose_stay[l] <= '0;
         propose_move[l] <= '0;
+        proposal[l]     <= '0;
         mark_stay[l]    <= 1'b0;
       end else begin
-        propose_stay[l] <= ((stay_request & upper) != '0) ? stay_upper : stay_first;
-        propose_move[l] <= ((move_request & upper) != '0) ? move_upper : move_first;
+        propose_stay[l] <= stay_choice;
+        propose_move[l] <= move_choice;
+        proposal[l]     <= granted[l] ? move_choice : stay_choice;
         mark_stay[l]    <= load_wanted[l];
       end
     end
@@ -378,49 +400,108 @@ module dd_sched #(
   // goes to the oldest lane offering it. An offer that no longer matches a
   // request of its lane (its slot went by multicast) is passed over, so the
   // bank goes to the next lane offering it.
-  logic [LANES-1:0]      marked;
-  logic [LANES-1:0]      keep;
-  logic [LANES-1:0][7:0] standing;
-  logic [7:0]            kept_bank;
-  logic [7:0]            grant [LANES];
+  //
+  // A marked offer always lies on the reference's bank. The lanes whose load
+  // is offered and the banks of older offered loads are therefore registered
+  // a cycle ahead, and the grant cycle only applies the bank reservations.
+  // Only the oldest offered load of a bank can be kept, so the banks of the
+  // loads older than that one are registered per bank as well, which gives
+  // the kept bank without going through the lanes.
+  logic [LANES-1:0] load_ready;               // reference load offered
+  logic [7:0]       load_older [LANES];       // banks of older lanes' offered loads
+  logic [7:0]       load_bank_ready;          // a load is offered on the bank
+  logic [7:0]       load_bank_older [8];      // banks of loads older than the bank's oldest
+  logic [LANES-1:0] load_ready_next;
+  logic [7:0]       older_next [LANES];
+  logic [LANES-1:0] victim_next;
+  logic [LANES-1:0] victim_slot;              // the lane's slot is broadcast as a loser
+  logic [LANES-1:0] keep;
+  logic [7:0]       kept_bank;
+  logic [7:0]       bank_open;                // free and not taken by the kept load
+  logic [7:0]       bid [LANES];              // offer that still matches a request
+  logic [7:0]       grant_read [LANES];       // candidate read granted
+  logic [7:0]       grant [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_keep
-    // A marked offer was chosen for the reference load, so it lies on the
-    // reference's bank while the load is still wanted.
-    assign marked[l] = mark[l] & load_wanted[l] & |offer[l];
-    assign keep[l] = marked[l] & ~|(marked & ahead_of[l]);
-    assign standing[l] = (mark[l] & ~keep[l]) ? '0 : offer[l];
+    assign keep[l] = load_ready[l] & |(load_onehot[l] & bank_free) & ~|(load_older[l] & bank_free);
+    assign load_ready_next[l] = load_wanted[l] & ~keep[l] & ~victim_slot[l];
   end
 
-  always_comb begin
-    kept_bank = '0;
-    for (int l = 0; l < LANES; l++) begin
-      kept_bank = kept_bank | (keep[l] ? offer[l] : '0);
+  for (genvar b = 0; b < 8; b++) begin : g_kept_bank
+    assign kept_bank[b] = bank_free[b] & load_bank_ready[b] & ~|(load_bank_older[b] & bank_free);
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_load_older
+    always_comb begin
+      older_next[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        older_next[i] = older_next[i] | ((load_ready_next[j] & ahead_next[i][j]) ? load_onehot[j] : '0);
+      end
     end
   end
+
+  logic [7:0] bank_ready_next;
+  logic [7:0] bank_older_next [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_load_bank
+    always_comb begin
+      bank_ready_next[b] = 1'b0;
+      bank_older_next[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        bank_ready_next[b] = bank_ready_next[b] | (load_ready_next[l] & load_onehot[l][b]);
+        if (load_ready_next[l] && load_onehot[l][b] && !older_next[l][b]) begin
+          bank_older_next[b] = bank_older_next[b] | older_next[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n || swap) begin
+      load_ready      <= '0;
+      load_bank_ready <= '0;
+    end else begin
+      load_ready      <= load_ready_next;
+      load_bank_ready <= bank_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      load_older[i] <= older_next[i];
+    end
+    for (int b = 0; b < 8; b++) begin
+      load_bank_older[b] <= bank_older_next[b];
+    end
+  end
+
+  assign bank_open = bank_free & ~kept_bank;
 
   for (genvar l = 0; l < LANES; l++) begin : g_choose
+    assign bid[l] = proposal[l] & candidate_banks[l] & {8{offer_ready[l]}};
+
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      logic [LANES-1:0] older_offers;
+      logic [LANES-1:0] older_bids;
 
       for (genvar j = 0; j < LANES; j++) begin : g_other
-        assign older_offers[j] = standing[j][b] & request[j][b] & ahead_of[l][j];
+        assign older_bids[j] = bid[j][b] & ahead_of[l][j];
       end
 
-      assign grant[l][b] = standing[l][b] & request[l][b]
-                         & (keep[l] | (~kept_bank[b] & ~|older_offers));
+      assign grant_read[l][b] = bid[l][b] & bank_open[b] & ~|older_bids;
     end
+
+    assign grant[l] = grant_read[l] | (keep[l] ? load_onehot[l] : '0);
   end
 
   // REGISTERED GRANT
-  logic [LANES-1:0]               granted;
   logic [7:0]                     bank_taken;
   logic [7:0][7:0]                bank_addr;
-  logic [7:0]                     bank_special;   // reference load or re-read
+  logic [7:0]                     bank_offered;   // candidate read, offered for multicast
   logic                           load_now;
   logic [TAG_BITS-1:0]            load_tag_now;
   logic [2:0]                     load_bank_now;
-  logic [7:0]                     read_special;
+  logic [6:0]                     load_addr_now;
+  logic [7:0]                     read_offered;
   logic [LANES-1:0]               read_owner [8];
   logic [7:0][9:0]                read_slot;
   logic [LANES-1:0][7:0]          granted_select;
@@ -433,41 +514,44 @@ module dd_sched #(
     assign granted[l] = |grant[l];
   end
 
+  // The kept load is the only granted reference load.
   always_comb begin
     load_now = 1'b0;
     load_tag_now = '0;
     load_bank_now = '0;
+    load_addr_now = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (granted[l] && load_wanted[l]) begin
+      if (keep[l]) begin
         load_now = 1'b1;
         load_tag_now = load_tag_now | ref_tag[l];
         load_bank_now = load_bank_now | ref_bank[l];
+        load_addr_now = load_addr_now | ref_slot[l][9:3];
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_taken[b] = reread_onehot[b];
-      bank_special[b] = reread_onehot[b];
-      bank_addr[b] = reread_onehot[b] ? {compare_half, reread_slot[9:3]} : '0;
+  for (genvar b = 0; b < 8; b++) begin : g_bank_addr
+    logic       candidate;
+    logic [6:0] addr;
+
+    always_comb begin
+      candidate = 1'b0;
+      addr = (reread_onehot[b] ? reread_slot[9:3] : 7'd0) | (kept_bank[b] ? load_addr_now : 7'd0);
       for (int l = 0; l < LANES; l++) begin
-        if (grant[l][b]) begin
-          bank_taken[b] = 1'b1;
-          bank_special[b] = bank_special[b] | load_wanted[l];
-          if (load_wanted[l]) begin
-            bank_addr[b] = bank_addr[b] | {compare_half, ref_slot[l][9:3]};
-          end else begin
-            bank_addr[b] = bank_addr[b] | {compare_half, candidate_addr[l]};
-          end
-        end
+        candidate = candidate | grant_read[l][b];
+        addr = addr | (grant_read[l][b] ? candidate_addr[l] : 7'd0);
       end
     end
+
+    assign bank_taken[b] = reread_onehot[b] | kept_bank[b] | candidate;
+    assign bank_offered[b] = candidate;
+    assign bank_addr[b] = {compare_half & bank_taken[b], addr};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       read_valid       <= '0;
+      read_offered     <= '0;
       load_valid       <= 1'b0;
       reread_read      <= 1'b0;
       granted_before   <= '0;
@@ -475,11 +559,12 @@ module dd_sched #(
       delivered_before <= '0;
     end else begin
       read_valid       <= bank_taken;
+      read_offered     <= bank_offered;
       load_valid       <= load_now;
       reread_read      <= reread_taken;
       granted_before   <= granted;
       for (int l = 0; l < LANES; l++) begin
-        reserved_before[l]  <= granted[l] & ~load_wanted[l] & ~lane_oldest[l];
+        reserved_before[l]  <= |grant_read[l] & ~lane_oldest[l];
         delivered_before[l] <= deliver_valid[l] & ~deliver_load[l] & deliver_reserved[l];
       end
     end
@@ -487,7 +572,6 @@ module dd_sched #(
 
   always_ff @(posedge clk) begin
     read_addr    <= bank_addr;
-    read_special <= bank_special;
     load_tag     <= load_tag_now;
     load_bank    <= load_bank_now;
     reread_bank  <= reread_target;
@@ -534,6 +618,8 @@ module dd_sched #(
   logic [7:0][7:0]       read_c;              // bucket column of each read, one-hot
   logic [7:0][7:0]       read_p;              // bucket row of each read, one-hot
   logic [7:0][7:0]       bank_ahead;          // bank_ahead[b][d]: the reader of bank d is older
+  logic [7:0]            offered;
+  logic [1:0]            read_half [8];       // upper half of each read, one-hot
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_order
     for (genvar d = 0; d < 8; d++) begin : g_other
@@ -543,6 +629,9 @@ module dd_sched #(
       end
       assign bank_ahead[b][d] = |owner_behind;
     end
+
+    assign offered[b] = read_offered[b];
+    assign read_half[b] = {read_addr[b][0], ~read_addr[b][0]};
   end
 
   // Only candidate reads are offered for multicast, so only their bucket is
@@ -555,10 +644,8 @@ module dd_sched #(
       read_c_next[b] = '0;
       read_p_next[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (grant[l][b] && !load_wanted[l]) begin
-          read_c_next[b] = read_c_next[b] | candidate_c[l];
-          read_p_next[b] = read_p_next[b] | candidate_p[l];
-        end
+        read_c_next[b] = read_c_next[b] | (grant_read[l][b] ? candidate_c[l] : '0);
+        read_p_next[b] = read_p_next[b] | (grant_read[l][b] ? candidate_p[l] : '0);
       end
     end
   end
@@ -568,6 +655,8 @@ module dd_sched #(
     read_p <= read_p_next;
   end
 
+  // The pending bit at each read's position is picked by half, then by row
+  // and column of the lane's neighbour buckets.
   for (genvar l = 0; l < LANES; l++) begin : g_cast
     logic [7:0]         hit;
     logic [7:0]         choice;
@@ -575,32 +664,35 @@ module dd_sched #(
     logic               eligible;
     logic [9:0]         slot;
     logic [PENDING-1:0] clear;
+    logic [2:0]         chosen_c [8];
+    logic [2:0]         match_p [8];
 
     assign eligible = ~granted_before[l] & ref_valid[l] & ref_loaded[l]
                     & (lane_oldest[l] | cast_room[l]);
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      logic [2:0]        match_c;
-      logic [2:0]        match_p;
-      logic [GROUPS-1:0] hit_group;
-      logic [GROUPS-1:0] pending_here;
-      logic              offered;
-
-      assign offered = read_valid[b] & ~read_special[b];
+      logic [2:0] match_c;
+      logic [8:0] half_pending;
+      logic [2:0] row_hit;
 
       for (genvar i = 0; i < 3; i++) begin : g_match
         assign match_c[i] = |(near_c[l][i] & read_c[b]);
-        assign match_p[i] = |(near_p[l][i] & read_p[b]);
+        assign match_p[b][i] = |(near_p[l][i] & read_p[b]);
       end
 
-      for (genvar g = 0; g < GROUPS; g++) begin : g_hit
-        assign hit_group[g] = offered & match_c[g / 6] & match_p[(g / 2) % 3]
-                            & (read_addr[b][0] == 1'(g % 2));
-        assign pending_here[g] = pending[l][8 * g + b];
+      for (genvar n = 0; n < 9; n++) begin : g_half
+        assign half_pending[n] = read_addr[b][0] ? pending[l][8 * (2 * n + 1) + b]
+                                                 : pending[l][8 * (2 * n) + b];
       end
 
-      assign hit[b] = eligible & |(hit_group & pending_here);
-      assign conflict[b] = |(hit_group & first[l]);
+      for (genvar i = 0; i < 3; i++) begin : g_row
+        assign row_hit[i] = |(match_p[b] & half_pending[3 * i +: 3]);
+      end
+
+      assign hit[b] = eligible & offered[b] & |(match_c & row_hit);
+      assign conflict[b] = |(match_c & first_c[l]) & |(match_p[b] & first_p[l])
+                         & (read_addr[b][0] == first_h[l]);
+      assign chosen_c[b] = match_c & {3{choice[b]}};
     end
 
     for (genvar b = 0; b < 8; b++) begin : g_choice
@@ -620,7 +712,7 @@ module dd_sched #(
 
     for (genvar b = 0; b < 8; b++) begin : g_clear_bank
       for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        assign clear[8 * g + b] = choice[b] & g_bank[b].hit_group[g];
+        assign clear[8 * g + b] = chosen_c[b][g / 6] & match_p[b][(g / 2) % 3] & read_half[b][g % 2];
       end
     end
 
@@ -669,7 +761,7 @@ module dd_sched #(
       own_clear = '0;
       for (int b = 0; b < 8; b++) begin
         for (int g = 0; g < GROUPS; g++) begin
-          own_clear[8 * g + b] = grant[l][b] & ~load_wanted[l] & first[l][g];
+          own_clear[8 * g + b] = grant_read[l][b] & first[l][g];
         end
       end
     end
@@ -701,18 +793,10 @@ module dd_sched #(
   // A slot is open while it is stored, not yet reached as a reference and not
   // a committed loser. The open bits give the candidate sets.
   logic [1023:0] open;
-  logic [1023:0] loser_onehot;
-  logic [1023:0] select_onehot;
   logic          select_valid;
   logic [9:0]    select_slot;
   logic          select_pop;
   logic          skip;
-
-  dd_slot_decode u_loser_decode (
-    .enable (loser_valid),
-    .slot   (loser_slot),
-    .onehot (loser_onehot)
-  );
 
   // A slot reached as a reference leaves the open bits a cycle later, which
   // keeps the pop decision off the 1,024 bits. Its own candidate window, taken
@@ -732,11 +816,19 @@ module dd_sched #(
     reached_slot <= select_slot;
   end
 
-  dd_slot_decode u_select_decode (
-    .enable (reached_valid),
-    .slot   (reached_slot),
-    .onehot (select_onehot)
-  );
+  // Both slots are decoded in halves of 32, and each bit combines its halves
+  // in its own clear.
+  logic [31:0] loser_high;
+  logic [31:0] loser_low;
+  logic [31:0] reached_high;
+  logic [31:0] reached_low;
+
+  for (genvar i = 0; i < 32; i++) begin : g_clear_half
+    assign loser_high[i] = loser_valid & (loser_slot[9:5] == 5'(i));
+    assign loser_low[i] = loser_slot[4:0] == 5'(i);
+    assign reached_high[i] = reached_valid & (reached_slot[9:5] == 5'(i));
+    assign reached_low[i] = reached_slot[4:0] == 5'(i);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
@@ -746,7 +838,10 @@ module dd_sched #(
         open[s] <= 5'(s % 16) < fill_counts[5 * (s / 16) +: 5];
       end
     end else begin
-      open <= open & ~loser_onehot & ~select_onehot;
+      for (int s = 0; s < 1024; s++) begin
+        open[s] <= open[s] & ~(loser_high[s / 32] & loser_low[s % 32])
+                           & ~(reached_high[s / 32] & reached_low[s % 32]);
+      end
     end
   end
 
@@ -885,8 +980,12 @@ module dd_sched #(
     end
   end
 
-  // OLDEST LANE
+  // OLDEST LANE AND AGES
   // Registered from the merger's head and the lane's tag of the next cycle.
+  logic [TAG_BITS-1:0] assign_age;
+
+  assign assign_age = free_tag - head_tag;
+
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       lane_oldest <= '0;
@@ -898,29 +997,45 @@ module dd_sched #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      age[l] <= (assign_now && lane_pick[l]) ? assign_age : ref_tag[l] - head_tag;
+    end
+  end
+
   // CANCEL
+  // The merger finds the victim by its slot among the ring places, which
+  // comes late in the cycle. A lane that waits for its reference load holds
+  // a live place, so the loser's slot alone tells whether it is the victim,
+  // and the load registers use that compare instead.
+  for (genvar l = 0; l < LANES; l++) begin : g_cancel
+    assign victim_next[l] = victim_valid & (ref_tag[l] == victim_tag) & ~(assign_now & lane_pick[l]);
+    assign victim_slot[l] = loser_valid & (ref_slot[l] == loser_slot);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       victim_lane <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        victim_lane[l] <= victim_valid & (ref_tag[l] == victim_tag) & ~(assign_now & lane_pick[l]);
-      end
+      victim_lane <= victim_next;
     end
   end
 
   // CANDIDATE WINDOW
   // Taken in the cycle after the assignment from the registered slot. Three
-  // bucket rows are picked first, then three buckets from each, and each half
-  // bucket is rotated into bank order.
+  // bucket columns are picked first, then three buckets from each, and each
+  // half bucket is rotated into bank order. The neighbour columns and rows
+  // and the rotation of each bucket are registered one-hot with the slot, and
+  // a neighbour past the edge of the bin map has no bit set.
   logic                 new_valid;
   logic [LANES-1:0]     new_lane;
-  logic [9:0]           new_slot;
-  logic [2:0]           new_c;
-  logic [2:0]           new_p;
+  logic [3:0]           new_position;         // position of the slot in its bucket
+  logic [2:0][7:0]      new_near_c;
+  logic [2:0][7:0]      new_near_p;
+  logic [2:0]           new_base [9];
+  logic [2:0]           select_base [9];
   logic [127:0]         open_row [3];
   logic [15:0]          open_bucket [9];
-  logic [8:0]           bucket_exists;
   logic [PENDING-1:0]   window;
 
   always_ff @(posedge clk) begin
@@ -928,50 +1043,6 @@ module dd_sched #(
       new_valid <= 1'b0;
     end else begin
       new_valid <= assign_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    new_lane <= lane_pick;
-    new_slot <= select_slot;
-  end
-
-  assign new_c = new_slot[9:7];
-  assign new_p = new_slot[6:4];
-
-  for (genvar r = 0; r < 3; r++) begin : g_window_row
-    logic [3:0] row_c;
-    assign row_c = {1'b0, new_c} + 4'(r) - 4'd1;
-    assign open_row[r] = open[128 * int'(row_c[2:0]) +: 128];
-    for (genvar q = 0; q < 3; q++) begin : g_window_bucket
-      logic [3:0] col_p;
-      assign col_p = {1'b0, new_p} + 4'(q) - 4'd1;
-      assign bucket_exists[3 * r + q] = ~row_c[3] & ~col_p[3];
-      assign open_bucket[3 * r + q] = open_row[r][16 * int'(col_p[2:0]) +: 16];
-    end
-  end
-
-  for (genvar n = 0; n < 9; n++) begin : g_window
-    logic [2:0]  bucket_c;
-    logic [2:0]  bucket_p;
-    logic [2:0]  base;
-    logic [15:0] bits;
-
-    assign bucket_c = new_c + 3'(n / 3) - 3'd1;
-    assign bucket_p = new_p + 3'(n % 3) - 3'd1;
-    assign base = bucket_c + 3'(3 * bucket_p);
-    if (n == 4) begin : g_own
-      assign bits = open_bucket[n] & ~(16'd1 << new_slot[3:0]);
-    end else begin : g_near
-      assign bits = open_bucket[n] & {16{bucket_exists[n]}};
-    end
-
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      for (genvar b = 0; b < 8; b++) begin : g_bank
-        logic [2:0] position;
-        assign position = 3'(b) - base;
-        assign window[8 * (2 * n + h) + b] = bits[8 * h + int'(position)];
-      end
     end
   end
 
@@ -984,6 +1055,65 @@ module dd_sched #(
     for (int i = 0; i < 3; i++) begin
       select_near_c[i] = 8'((9'd1 << ({1'b0, select_slot[9:7]} + 4'(i))) >> 1);
       select_near_p[i] = 8'((9'd1 << ({1'b0, select_slot[6:4]} + 4'(i))) >> 1);
+    end
+  end
+
+  for (genvar n = 0; n < 9; n++) begin : g_select_base
+    logic [2:0] bucket_c;
+    logic [2:0] bucket_p;
+
+    assign bucket_c = select_slot[9:7] + 3'(n / 3) - 3'd1;
+    assign bucket_p = select_slot[6:4] + 3'(n % 3) - 3'd1;
+    assign select_base[n] = bucket_c + 3'(3 * bucket_p);
+  end
+
+  always_ff @(posedge clk) begin
+    new_lane     <= lane_pick;
+    new_position <= select_slot[3:0];
+    new_near_c   <= select_near_c;
+    new_near_p   <= select_near_p;
+    for (int n = 0; n < 9; n++) begin
+      new_base[n] <= select_base[n];
+    end
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : g_window_row
+    always_comb begin
+      open_row[r] = '0;
+      for (int c = 0; c < 8; c++) begin
+        open_row[r] = open_row[r] | (new_near_c[r][c] ? open[128 * c +: 128] : '0);
+      end
+    end
+
+    for (genvar q = 0; q < 3; q++) begin : g_window_bucket
+      always_comb begin
+        open_bucket[3 * r + q] = '0;
+        for (int p = 0; p < 8; p++) begin
+          open_bucket[3 * r + q] = open_bucket[3 * r + q] | (new_near_p[q][p] ? open_row[r][16 * p +: 16] : '0);
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 9; n++) begin : g_window
+    logic [7:0]  rotate;
+    logic [15:0] bits;
+
+    assign rotate = 8'd1 << new_base[n];
+    if (n == 4) begin : g_own
+      assign bits = open_bucket[n] & ~(16'd1 << new_position);
+    end else begin : g_near
+      assign bits = open_bucket[n];
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      for (genvar b = 0; b < 8; b++) begin : g_bank
+        logic [7:0] moved;
+        for (genvar k = 0; k < 8; k++) begin : g_base
+          assign moved[k] = rotate[k] & bits[8 * h + ((b - k) & 7)];
+        end
+        assign window[8 * (2 * n + h) + b] = |moved;
+      end
     end
   end
 
@@ -1078,11 +1208,41 @@ module dd_sched #(
       lane_oldest[l] == (oldest_valid && ref_tag[l] == oldest_tag));
   end
 
-  for (genvar l = 0; l < LANES; l++) begin : g_mark_check
-    marked_on_load_bank: assert property (@(posedge clk) disable iff (!rst_int_n)
-      marked[l] == (mark[l] && (offer[l] & request[l]) != '0));
+  logic [7:0] kept_by_lane;
+
+  always_comb begin
+    kept_by_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      kept_by_lane = kept_by_lane | (keep[l] ? load_onehot[l] : '0);
+    end
   end
 
+  for (genvar l = 0; l < LANES; l++) begin : g_load_checks
+    logic [7:0] older;
+
+    always_comb begin
+      older = '0;
+      for (int j = 0; j < LANES; j++) begin
+        older = older | ((load_ready[j] & ahead_of[l][j]) ? load_onehot[j] : '0);
+      end
+    end
+
+    load_ready_registered: assert property (@(posedge clk) disable iff (!rst_int_n)
+      load_ready[l] == (mark[l] && load_wanted[l]));
+    load_older_registered: assert property (@(posedge clk) disable iff (!rst_int_n)
+      load_ready[l] |-> load_older[l] == older);
+    load_on_reference_bank: assert property (@(posedge clk) disable iff (!rst_int_n)
+      mark[l] && load_wanted[l] |-> propose_stay[l] == load_onehot[l]);
+    proposal_registered: assert property (@(posedge clk) disable iff (!rst_int_n)
+      proposal[l] == (granted_before[l] ? propose_move[l] : propose_stay[l]));
+    victim_by_slot: assert property (@(posedge clk) disable iff (!rst_int_n)
+      load_wanted[l] |-> victim_slot[l] == victim_next[l]);
+    no_offer_before_load: assert property (@(posedge clk) disable iff (!rst_int_n)
+      load_wanted[l] && !mark[l] |-> offer[l] == '0);
+  end
+
+  kept_bank_registered: assert property (@(posedge clk) disable iff (!rst_int_n)
+    kept_bank == kept_by_lane);
   one_load_per_cycle: assert property (@(posedge clk) disable iff (!rst_int_n)
     $onehot0(load_grants) && ((load_grants & ~keep) == '0));
   reread_bank_of_slot: assert property (@(posedge clk) disable iff (!rst_int_n)
