@@ -251,7 +251,9 @@ checks: $(BUILD_DIR)/final.odb
 	exit $$status
 
 # CI
-# The testbench, mutants and the flow through global placement run side by side.
+# The testbench and mutants run beside synthesis and the floorplan. The constraints and taps are judged on the
+# floorplan, which holds the scan flops and every port. Placement and the floorplan and scan check are left to the
+# full flow, because global placement of the whole netlist took 20 minutes beside the mutant run.
 ci:
 	$(MAKE) ci-model
 	$(MAKE) -j 2 ci-function ci-flow
@@ -260,11 +262,10 @@ ci-model:
 	$(PYTHON) model/test_model.py
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 
-ci-flow: $(BUILD_DIR)/gpl.odb four-state
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/gpl.odb -j 4 --out build/signoff/ci_early
-	$(PYTHON) scripts/check_floorplan.py --odb $(BUILD_DIR)/gpl.odb
+ci-flow: $(BUILD_DIR)/floorplan.odb four-state
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/floorplan.odb -j 4 --out build/signoff/ci_early
 
 four-state:
 	scripts/four_state.sh

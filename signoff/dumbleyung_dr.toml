@@ -1,6 +1,8 @@
 include = ["signoff/dumbleyung_dr.limits.toml", "signoff/dumbleyung_dr.sources.toml"]
 design = "design.json"
-patience = 4
+# Time-outs of every tool run by six. With four, the proof of an equivalent mutant ran out of time in a CI run
+# beside synthesis and global placement, and the mutant counted as a survivor.
+patience = 6
 
 # The specification plans about 50,000 cells; the locked setting is twice that,
 # so the size bar is brought back to 1.5 x 50,000.

@@ -123,9 +123,10 @@ with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
 ## Commands
 
 - Test command (what CI runs): `.ci/run`, which calls `make ci`. It runs the model's
-  tests, `signoff run signoff/dumbleyung_dr.toml --only lock,design,bench,coverage,mutants`, the
-  flow through global placement, `signoff run --early` on the placed database, the
-  floorplan and scan check, and the four-state reset run.
+  tests, `signoff run signoff/dumbleyung_dr.toml --only lock,design,bench,coverage,mutants`,
+  synthesis and the floorplan, `signoff run --early` on the floorplan database and the
+  four-state reset run. Placement and the floorplan and scan check run in the full flow
+  only.
 - Flow stages: `make synth`, `floorplan`, `gpl`, `place`, `cts`, `repair`, `groute`,
   `route`, `final` and `gds`. Each saves a database under build/dumbleyung_dr/ and
   reruns only when the content of its inputs changes. `KEEP_STAGES=1` takes the stage
