@@ -34,7 +34,7 @@ ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_SOURCES),$(SYNTH_SOURCES) $(FLOW)/synth.tcl flow/grade/asap7_eol.tcl)
 $(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
-	$(call hash_inputs,floorplan,$(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(LIB))
+	$(call hash_inputs,floorplan,$(BUILD_DIR)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/regions.tcl $(FLOW)/pdn.tcl $(LIB))
 $(BUILD_DIR)/gpl.hash: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call hash_inputs,gpl,$(BUILD_DIR)/floorplan.odb $(FLOW)/setup.tcl $(FLOW)/gpl.tcl $(FLOW)/scan.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
 $(BUILD_DIR)/place.hash: $(BUILD_DIR)/gpl.odb FORCE

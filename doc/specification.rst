@@ -568,8 +568,10 @@ synthesised cell area (scan flops in) at 50% utilization inside a 2.16 um
 margin. The first pass's RTL had 25,931 um2 of cells and 11,958 um2 of
 macros, which gave a die of 342.576 x 228.420 um (78,251 um2). That outline
 was fixed with the first pass's RTL and is lifted with the rework. The
-reworked RTL fixes a new outline at its freeze, estimated at about
-285 x 190 um (section Budget per unit). The layout
+reworked RTL of commit b7a1061 has 18,410 um2 of cells with scan flops, which
+gives a die of 307.260 x 204.930 um (62,967 um2). The flow keeps that outline
+until the reworked RTL is frozen, so that the grid and its feed points stay
+put while the RTL changes. The layout
 follows the data flow from the track pins in the west through the bucket
 store and lanes to the survivor pins in the east.
 
@@ -586,8 +588,9 @@ store and lanes to the survivor pins in the east.
   crossbar and lanes in its centre, and the merger in its east part. The
   track table sits beside the binner in the west strip, so that the west
   half of the band is not the densest part of the core.
-- Each unit is placed in a region of its own, sized from its cell area for a
-  density of at most 55%, so that every pin can be reached by the router.
+- The units are not fenced. A hard region per unit, sized from its cell area,
+  cost 635 ps after placement repair (run r17), because the scheduler takes
+  its inputs from the binner in the west and from the merger in the east.
 - The two output FIFO macros stand at the east edge in the middle of the band,
   pins facing west, beside the survivor pins.
 - The west strip, west of the bank rows, holds the input skid buffer, the
@@ -878,10 +881,12 @@ keeps the function and changes what is stored:
   reference load, and one 60-bit multiplexer the stub word of the re-read,
   844 outputs in all at about 5.6 cells per output, as in the first pass.
 
-Synthesis gates the clock of a register only where 16 or more flops share
+Synthesis gates the clock of a register only where 8 or more flops share
 one enable, so each table copy, record place, store entry and wide stage
 register has one gate and narrow registers keep a multiplexer. The bank,
-lane and output FIFO gates are instantiated in the RTL.
+lane and output FIFO gates are instantiated in the RTL. The reworked RTL has
+306 such gates. A bound of 16 flops gives 260 gates for 1,350 more cells,
+because registers of 8 to 15 flops then take a multiplexer per bit.
 
 The itemised flops come to about 27,900. The cell figures of the scheduler,
 the lanes and the merger are estimates from their flops and logic, and the

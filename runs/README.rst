@@ -188,3 +188,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - not routed
      - 110,798 synthesised (27,265 flops); 151,864 after repair
      - 16,600 synthesised
+   * - r17 placement study
+     - reworked engine, scheduler restructured (7b89e14)
+     - placement with repair in the outline from the area: regions, timing-driven placement and density compared
+     - -466 after placement repair (density 0.75); -571 at 0.6
+     - -805 after placement repair
+     - not timed
+     - 68 in a scratch global route without the tree
+     - not routed
+     - 108,305 synthesised (27,434 flops); 148,254 after repair
+     - 16,750 synthesised

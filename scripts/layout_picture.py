@@ -12,8 +12,30 @@ COLORS = {
     "die": 0x000000, "core": 0x888888, "macro": 0x3060c0, "macro_pins": 0xe08000, "macro_clock": 0xff0000,
     "blockage": 0x20a020, "pin_trk": 0xc000c0, "pin_srv": 0x00a0a0, "pin_apb": 0x806000, "pin_clk": 0xff0000,
     "cell": 0xbbbbbb, "scan": 0x404040, "overflow": 0xff2020,
+    "label": 0x000000,
 }
+UNIT_COLORS = {"input": 0x9a6fb0, "table": 0x2e8b57, "sched": 0xd2691e, "xbar": 0x708090, "lane": 0x4682b4,
+               "merge": 0xb22222, "output": 0xdaa520, "bank": 0x3060c0}
+for unit_kind, color in UNIT_COLORS.items():
+    COLORS["region_" + unit_kind] = color
+    COLORS["flop_" + unit_kind] = color
+UNIT_KINDS = [
+    ("u_trk_in", "input"), ("u_binner", "input"), ("u_apb", "input"), ("u_track_table", "table"),
+    ("u_sched", "sched"), ("u_xbar", "xbar"), ("g_lane", "lane"), ("u_merge", "merge"), ("u_obuf", "output"),
+    ("g_bank", "bank"),
+]
+
+
+def unit_kind(name):
+    kind = next((value for prefix, value in UNIT_KINDS if name.startswith(prefix)), None)
+    if kind is None:
+        raise SystemExit(f"layout_picture: unit {name} has no colour")
+    return kind
+LABELS = {"u_binner": "binner", "u_apb": "APB", "u_track_table": "track table",
+          "u_sched": "scheduler", "u_xbar": "xbar", "u_merge": "merger"}
 SOLID = {"macro_pins", "macro_clock", "pin_trk", "pin_srv", "pin_apb", "pin_clk", "cell", "scan", "overflow"}
+SOLID |= {name for name in COLORS if name.startswith("flop_")}
+FILLED = {name for name in COLORS if name.startswith("region_")}
 HATCHED = {"macro", "blockage"}
 
 
@@ -50,20 +72,36 @@ def draw(text, png, width, height):
                 continue
             top.shapes(layers[pin_kind(fields[5])]).insert(box.enlarged(1500, 1500))
         elif kind == "cell":
-            top.shapes(layers["scan" if fields[5] == "1" else "cell"]).insert(box)
+            unit = fields[6] if len(fields) > 6 else "-"
+            if unit != "-":
+                top.shapes(layers["flop_" + unit_kind(unit)]).insert(box)
+            else:
+                top.shapes(layers["scan" if fields[5] == "1" else "cell"]).insert(box)
         elif kind == "overflow":
             top.shapes(layers["overflow"]).insert(box.enlarged(300, 300))
+        elif kind == "region":
+            name = fields[5].replace("\\", "")
+            top.shapes(layers["region_" + unit_kind(name)]).insert(box)
+            label = LABELS.get(name)
+            if label is None and name.startswith("g_lane"):
+                label = "lane " + name.split("[")[1].split("]")[0]
+            if label is not None:
+                text = db.Text(label, db.Trans(box.center()))
+                text.halign = db.Text.HAlignCenter
+                text.valign = db.Text.VAlignCenter
+                top.shapes(layers["label"]).insert(text)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    view.set_config("default-text-size", "8")
     view.show_layout(layout, False)
     for name, index in layers.items():
         node = lay.LayerPropertiesNode()
         node.source = f"{index}/0@1"
         node.fill_color = COLORS[name]
         node.frame_color = COLORS[name]
-        node.dither_pattern = 0 if name in SOLID else (5 if name in HATCHED else 1)
+        node.dither_pattern = 0 if name in SOLID else (5 if name in HATCHED else (2 if name in FILLED else 1))
         node.width = 2
         view.insert_layer(view.end_layers(), node)
     view.max_hier()

@@ -40,9 +40,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# CELLS, SCAN FLOPS DARKER
+# UNIT REGIONS
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        puts $out "region [box_text $box] [$region getName]"
+    }
+}
+
+# CELLS, SCAN FLOPS DARKER, FLOPS WITH THEIR UNIT
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-    puts $out "cell [box_text [$inst getBBox]] [expr {[$inst findITerm SE] ne "NULL"}]"
+    set unit -
+    regexp {^(g_(?:bank|lane)\\?\[[0-9]+\\?\]\.u_(?:bank|lane)|u_[a-z_]+)\.} [$inst getName] -> unit
+    puts $out "cell [box_text [$inst getBBox]] [expr {[$inst findITerm SE] ne "NULL"}] [string map {\\ {}} $unit]"
 }
 close $out

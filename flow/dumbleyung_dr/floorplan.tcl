@@ -173,6 +173,12 @@ foreach row [$block getRows] {
 tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
     -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
 
+# UNIT REGIONS
+# A hard region per unit is left out: in run r17 it cost 635 ps after repair, because the scheduler in the band
+# takes its inputs from the binner at the west edge and from the merger at the east edge.
+set region_lines {}
+if {$flow(unit_regions)} { source flow/dumbleyung_dr/regions.tcl }
+
 # PINS
 proc ports {pattern} {
     global block
@@ -214,6 +220,7 @@ foreach inst [$block getInsts] {
     puts $report [format "%-40s %-16s %-5s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
+puts $report [join $region_lines \n]
 close $report
 puts [exec cat $flow(build)/reports/floorplan.txt]
 

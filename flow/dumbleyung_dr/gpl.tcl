@@ -13,9 +13,26 @@ flow_read_sdc $flow(sdc) func slow
 set_clock_latency $flow(clock_latency) [all_clocks]
 
 # GLOBAL PLACEMENT
-# Timing-driven placement spent over 40 minutes in its first trial buffering at this size without finishing, so the
-# placer runs on wire length and timing is repaired in the next stage.
+# The placer runs on wire length and timing is repaired in the next stage. Timing-driven placement took 50 minutes
+# instead of 20 at 110,000 cells, and repair then added as many buffers and ended no better (run r17).
+# With unit regions, the placer counts every placement blockage against the room of each region (GPL-0301), so the
+# keep-out's blockage is lifted while it runs. The keep-out has no rows, so no cell can be placed there meanwhile.
+set block [ord::get_db_block]
+set blockages {}
+if {[llength [$block getRegions]]} {
+    set blockages [lmap blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        expr {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+    }]
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+}
 global_placement -density $flow(place_density) -pad_left 1 -pad_right 1
+foreach box $blockages { odb::dbBlockage_create $block {*}$box }
+
+# The unit regions guide global placement only. Repair, tree and hold buffers join no group, so the regions go
+# before the cells are legalised.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # SCAN CHAINS
 source flow/dumbleyung_dr/scan.tcl

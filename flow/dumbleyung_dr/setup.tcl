@@ -26,18 +26,22 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set flow(utilization) 0.50
 set flow(aspect) 1.5                ;# die width over height
 set flow(core_margin) 2.16          ;# die edge to core, eight rows
-set flow(frozen_core) {338.256 224.100}   ;# core width and height, fixed at RTL freeze
+set flow(frozen_core) {302.940 200.610}   ;# core width and height, from b7a1061's area at 50% (r17)
 set flow(keepout) 25.0              ;# northwest monitor, square
 set flow(bank_row_x) 30.0
 set flow(bank_channel) 10.0         ;# between a bank's two SRAMs, pins facing
 set flow(bank_gap) 6.0
 set flow(fifo_gap) 2.16             ;# between the two output FIFO macros
 set flow(macro_halo) 1.08
+set flow(unit_regions) 0            ;# a hard region per unit (flow/dumbleyung_dr/regions.tcl)
+set flow(region_density) 0.70       ;# most a unit region may be filled, as global placement counts it
+set flow(region_min_width) 5.0
+set flow(region_max_fanout) 32      ;# nets above it do not carry a unit to their cells
 set flow(tap_distance) 25
 set flow(pin_layers) {M4 M5}
 
 # PLACEMENT
-set flow(place_density) 0.60
+set flow(place_density) 0.75       ;# 0.60 left 105 ps more and 4,000 more repair buffers (r17)
 set flow(clock_latency) 350         ;# target insertion delay, ideal clocks until the tree
 set flow(setup_margin) 0
 set flow(slvt_share) 0.32

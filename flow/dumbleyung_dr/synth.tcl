@@ -75,38 +75,91 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 
 # UNITS
+# A unit is an instance below the top with everything under its instance path, its own decoders, priority encoders
+# and clock gates included, so that '(top glue)' holds only the cells of the top module itself.
 tee -q -o $build/reports/synth_hierarchy.txt stat -top dumbleyung_dr {*}$liberty_args
 set stream [open $build/reports/synth_hierarchy.txt]
 set lines [split [read $stream] "\n"]
 close $stream
-set start [lsearch $lines "=== design hierarchy ==="]
-array set unit_cells {}
-array set unit_area {}
-foreach line [lrange $lines $start end] {
-    if {![regexp {^\s+(\d+)\s+(\S+) (\s*)(\S+)$} $line -> count area indent module]} continue
-    if {$area eq "-"} { set area 0.0 }
-    if {$module eq "dumbleyung_dr"} {
-        set total_cells $count
-        set total_area $area
+set module ""
+array set local_cells {}
+array set local_area {}
+array set local_flops {}
+foreach line $lines {
+    if {$line eq "=== design hierarchy ==="} break
+    if {[regexp {^=== (\S+) ===$} $line -> module]} {
+        set local_cells($module) 0
+        set local_area($module) 0.0
+        set local_flops($module) 0
         continue
     }
-    if {[string length $indent] != 0 || [string first \$ $module] < 0} continue
-    set unit [lindex [split $module \$] 0]
-    set unit_cells($unit) [expr {[info exists unit_cells($unit)] ? $unit_cells($unit) + $count : $count}]
-    set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) + $area : $area}]
+    if {$module eq ""} continue
+    if {[regexp {^\s+(\d+)\s+\S+\s+cells$} $line -> count]} {
+        set local_cells($module) $count
+    } elseif {[regexp {^\s+(\d+)\s+\S+\s+DFF\S+$} $line -> count]} {
+        incr local_flops($module) $count
+    } elseif {[regexp {^\s+Chip area for module '\\?(\S+)': (\S+)$} $line -> name area]} {
+        set local_area($name) $area
+    }
 }
+if {![info exists local_cells(dumbleyung_dr)]} { error "synth_hierarchy.txt holds no section for dumbleyung_dr" }
+
+# Module names are type$instance_path; the unit of a module is the shortest instance path above it.
+set paths {}
+foreach module [array names local_cells] {
+    if {$module eq "dumbleyung_dr"} continue
+    set cut [string first \$ $module]
+    if {$cut < 0} { error "module $module has no instance path" }
+    lappend paths [list [string range $module [expr {$cut + 1}] end] [string range $module 0 [expr {$cut - 1}]] $module]
+}
+proc add_to {name key value} {
+    upvar $name totals
+    set totals($key) [expr {[info exists totals($key)] ? $totals($key) + $value : $value}]
+}
+array set unit_cells {}
+array set unit_area {}
+array set unit_flops {}
+foreach entry $paths {
+    lassign $entry path type module
+    set unit $type
+    set unit_length [string length $path]
+    foreach other $paths {
+        lassign $other above above_type
+        if {[string length $above] < $unit_length && [string first "$above." $path] == 0} {
+            set unit $above_type
+            set unit_length [string length $above]
+        }
+    }
+    add_to unit_cells $unit $local_cells($module)
+    add_to unit_area $unit $local_area($module)
+    add_to unit_flops $unit $local_flops($module)
+}
+
+set total_cells $local_cells(dumbleyung_dr)
+set total_area $local_area(dumbleyung_dr)
+set total_flops $local_flops(dumbleyung_dr)
 set stream [open $build/reports/synth_units.txt w]
-puts $stream [format "%-20s %8s %10s" unit cells area_um2]
-set child_cells 0
-set child_area 0.0
+puts $stream [format "%-20s %8s %10s %8s" unit cells area_um2 flops]
 foreach unit [lsort [array names unit_cells]] {
-    puts $stream [format "%-20s %8d %10.1f" $unit $unit_cells($unit) $unit_area($unit)]
-    incr child_cells $unit_cells($unit)
-    set child_area [expr {$child_area + $unit_area($unit)}]
+    puts $stream [format "%-20s %8d %10.1f %8d" $unit $unit_cells($unit) $unit_area($unit) $unit_flops($unit)]
+    incr total_cells $unit_cells($unit)
+    set total_area [expr {$total_area + $unit_area($unit)}]
+    incr total_flops $unit_flops($unit)
 }
-puts $stream [format "%-20s %8d %10.1f" "(top glue)" [expr {$total_cells - $child_cells}] [expr {$total_area - $child_area}]]
-puts $stream [format "%-20s %8d %10.1f" total $total_cells $total_area]
+puts $stream [format "%-20s %8d %10.1f %8d" "(top glue)" $local_cells(dumbleyung_dr) $local_area(dumbleyung_dr) \
+    $local_flops(dumbleyung_dr)]
+puts $stream [format "%-20s %8d %10.1f %8d" total $total_cells $total_area $total_flops]
 close $stream
+
+# The units and the top must add up to the count of the whole hierarchy.
+set start [lsearch $lines "=== design hierarchy ==="]
+set hierarchy_cells ""
+foreach line [lrange $lines $start end] {
+    if {[regexp {^\s+(\d+)\s+\S+\s+dumbleyung_dr$} $line -> hierarchy_cells]} break
+}
+if {$hierarchy_cells ne $total_cells} {
+    error "synth_units.txt counts $total_cells cells, the hierarchy of dumbleyung_dr holds '$hierarchy_cells'"
+}
 
 # FLAT NETLIST
 flatten

@@ -8,17 +8,19 @@ stubs into the survivor and sends the survivors on in rank order. It is one flat
 on ASAP7 at 1.002 GHz with 16 fakeram_256x64 and 2 fakeram7_128x64 macros, and it must
 sign off at end of life.
 
-![Routed frozen RTL, M1 to M7 from the GDS, run r11](runs/r11_route.png)
+![Placement of the reworked RTL 7b89e14 after repair, flops coloured by unit (track table green, scheduler orange, lanes blue, merger red, input side purple, output FIFO gold), other cells grey, SRAMs hatched, run r17 e5](runs/r17_placement.png)
 
 **Status: engine reworked, RTL not frozen, not signed off.** The first pass (RTL frozen
 at e4ae54f, runs r07 to r14) was about three times the cell estimate and missed the
 period by about 1.5 ns at SS on routed wires, so the freeze was lifted for one rework
-of the compare engine (runs/r15_rework_plan.rst). The reworked RTL (b475113 to b7a1061)
-passes every testbench run with a workload slot of 436 cycles, synthesises to about
-111,000 cells against the bar of 75,000, and misses the period by about 230 ps at SS
-before placement and by about 610 ps after placement repair on the frozen outline, all
-of it in the scheduler (runs/r16_reworked_rtl.rst). No layout of the reworked RTL has
-been built beyond that placement, so the other layout figures below are still the
+of the compare engine (runs/r15_rework_plan.rst). The reworked RTL (b475113 to 7b89e14)
+passes every testbench run with a workload slot of 436 cycles and synthesises to
+108,305 cells against the bar of 75,000 (runs/r16_reworked_rtl.rst). After placement
+repair in the outline sized from its area (307.260 x 204.930 um) it misses the period
+by 466 ps at SS, and repair adds 37% to the cells, against 10%. The worst paths carry
+a lane's room to the scheduler's grant and the delivery back to the lane in one cycle,
+over about 150 um each way (runs/r17_placement_study.rst). No layout of the reworked
+RTL has been built beyond placement, so the other layout figures below are still the
 first pass's (r11 to r14).
 What is open is listed in signoff/pending and in runs/.
 
@@ -29,36 +31,36 @@ are from the frozen RTL (commit e4ae54f and its merge).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 436 cycles | reworked RTL 9175642, `signoff --only design,bench,coverage,mutants` (r16) |
+| Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 436 cycles | reworked RTL 7b89e14, `signoff --only design,bench,coverage,mutants` (r17) |
 | Modelled slot at the chosen LANES | 420 cycles | 368 to 413 (LANES 10, reworked rules) | `python3 model/dd_cycles.py` (r16) |
-| Synthesised cells of the reworked RTL | 75,000 | 110,798 (27,265 flops); the scheduler about 50,000 of them | b7a1061, `make synth` (r16) |
-| Setup at SS before placement, no wires | WNS >= 0 | -232 ps (worst in the scheduler's grant) | b7a1061 logic, scratch OpenSTA run (r16) |
-| Setup at SS after placement repair | WNS >= -50 ps, repair within 10% of cells | -612 ps, 151,864 cells (+37%), frozen outline, wire-length placement | b7a1061, `make place` on a CI build (r16) |
+| Synthesised cells of the reworked RTL | 75,000 | 108,305 (27,434 flops); the scheduler 46,879 of them | 7b89e14, `make synth` (r17) |
+| Setup at SS before placement, no wires | WNS >= 0 | -232 ps (b7a1061, worst in the scheduler's grant); the scheduler's worst endpoint -32 ps on 7b89e14 | scratch OpenSTA runs (r16, r17) |
+| Setup at SS after placement repair | WNS >= -50 ps, repair within 10% of cells | -466 ps, TNS -805 ns, 148,254 cells (+37%), outline 307.260 x 204.930 um, wire-length placement at density 0.75 | 7b89e14, `make place` (r17, run e5) |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
 | Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
 | Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
 | Slew on data nets | 90 ps | 33,530 pins over at SS, worst 517 ps, on routed wires | frozen, whole sign-off run of r14 on r11 |
 | Insertion delay and skew of clk | 350 ps, 80 ps | 412.5 to 855.2 ps, 442.7 ps spread at SS (255.0 to 592.9 ps, 337.9 ps at FF) on the routed clock nets | frozen, r11, scripts/clock_report.tcl |
 | SLVT share | 32% of cells | 9.0% of 230,433 cells | frozen, r11, scripts/check_targets.py |
-| Starting utilization | 50% | 50.0% (die 342.576 x 228.420 um), 62.3% after repair | frozen, r11, scripts/check_floorplan.py |
+| Starting utilization | 50% | 50.3% (die 307.260 x 204.930 um), 59% after placement repair at density 0.6 (floorplan and placement reports) on 7b89e14; 62.3% after repair with the tree on the frozen RTL | r17 run e4; frozen, r11, scripts/check_floorplan.py |
 | Keep-out, no cell or shape below M8 | none | none | frozen, r11, scripts/check_targets.py |
 | Scan shift through 16 chains, four-state reset | pass | pass on the final netlist | frozen, r11 |
-| Line and branch coverage | 90% | 99.8% lines (1,018 of 1,020), 99.7% branches (382 of 383) | 13ba22d, CI run on a clean clone (r16) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) in control | 13ba22d, CI run on a clean clone (r16) |
+| Line and branch coverage | 90% | 99.8% lines (1,064 of 1,066), 99.7% branches (378 of 379) | 7b89e14, `signoff --only design,bench,coverage,mutants` on a scratch copy (r17) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) in control; the CI run of 1224776 caught 25 of 30 when an equivalence proof ran out of time | 7b89e14, `signoff --only design,bench,coverage,mutants` on a scratch copy (r17) |
 | Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12, r13 and r14 |
 | Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r14 on r11 |
 | DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS, and 89,463 markers of the router's checker with 25,941 shorts and no open in the routing check (whole sign-off run of r14); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12, r13 and r14 |
 
 ## Open items
 
-- Reworked RTL: about 111,000 synthesised cells against 75,000, of which about 50,000
-  in the scheduler against its budget of 24,000 (multicast, open bits and candidate
-  window); the scheduler's grant is 22 to 26 cells deep against the period's 17 to 18
-  without wires (runs/r16_reworked_rtl.rst). It has not been placed with repair yet: a
-  floorplan with a region per unit at the new area worked, and timing-driven placement
-  inside the regions diverged (GPL-0307) after 62 minutes, so that flow change is not
-  committed and the flow still uses the frozen outline. The items below are the first
-  pass's.
+- Reworked RTL: 108,305 synthesised cells against 75,000, of which 46,879 in the
+  scheduler against its budget of 24,000. Placement repair in the new outline leaves
+  -466 ps and adds 40,233 buffers (runs/r17_placement_study.rst). Repair lays a
+  repeater about every 11 um on long wires, and the loop from a lane's room through the
+  scheduler's grant back to the lane crosses about 150 um twice in one cycle. A hard
+  region per unit cost 635 ps and timing-driven placement gained nothing, so neither is
+  used. Closing the period needs a register in that loop, which changes the cycle
+  behaviour. The items below are the first pass's.
 - Size: the tables, stores and queues are flops, and ASAP7 flops have no enable. Clock
   gates inferred for every enable group of eight or more flops keep the mux count down,
   and the design is still about 3.2 times the estimate.
