@@ -22,7 +22,10 @@ CI now stops the flow at the floorplan and judges the constraints there
 machine), and the configuration's patience went from 4 to 6. The survivors of
 both draws and an attempt with white-box checkers are in the verification plan.
 The bar is still met with no margin: every draw so far leaves four survivors
-that only move cycles or cannot differ.
+that only move cycles or cannot differ. A dry run of ``.ci/run`` on a clean clone of
+commit 3568586 (empty home folder, locked limits beside it) passed in 18 minutes
+11 seconds, with 26 of 30 and 18 of 20 caught and the survivors of the scratch run
+of 7b89e14.
 
 Scheduler
 ---------
@@ -126,6 +129,13 @@ place b7a1061's netlist in the outline sized from its area, run e4 places
      - not kept
      - 43,636
      - not kept
+   * - e7
+     - as e5, no x2 or x3 buffers in ``repair_design``
+     - wire length, density 0.75
+     - as e5 / -613
+     - -1,215
+     - 44,257
+     - 28 min (repair only)
 
 The regions of e3 (``flow/dumbleyung_dr/regions.tcl``, off in the flow) put the
 track table, scheduler and crossbar in the band between the bank rows and the
@@ -160,8 +170,9 @@ e4 show where the wire goes::
 Repair lays these repeaters about 11 um apart (the 14 of the first path stand 8 to
 12 um from each other, each driving 2.4 to 2.6 fF with a slew of 15 to 17 ps).
 Raising the wire-length bound from 150 to 1,000 um (e6) left 43,636 buffers and no
-long wire, so the spacing comes from the slew repair and not from the bound. Its
-cause was not found. The first path is a lane's room going to the scheduler's grant and the delivery coming
+long wire, so the spacing comes from the slew repair and not from the bound.
+Repeaters of x4 and up (e7) gave as many buffers and 147 ps less slack, so the
+spacing does not follow from the repeater's drive either. Its cause was not found. The first path is a lane's room going to the scheduler's grant and the delivery coming
 back to the same lane in one cycle. The lanes sit south-east of the scheduler's
 logic, about 150 um away, so the loop pays the distance twice. Shorter logic does
 not remove this. It needs a register at the scheduler's side of the delivery, or
@@ -178,5 +189,11 @@ rows empty.
 
 .. image:: r17_placement.png
 
-What was not run: the clock tree, routing and the sign-off's layout checks on any
-of these placements.
+The flow's clock tree script, run unchanged on e5's placement (scratch, 12
+minutes), gives clk an insertion delay of 160.6 to 547.7 ps and a skew of 387 ps
+at SS (rise edges), against 350 and 80 ps. Of the sinks, 349 arrive by 300 ps and
+most of the others between 350 and 550 ps. The tree was not tuned for the new
+placement, and no timing after the tree was kept.
+
+What was not run: routing and the sign-off's layout checks on any of these
+placements.
