@@ -3,6 +3,8 @@ BUILD_DIR ?= build/$(DESIGN)
 PYTHON    ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD  := openroad -no_init -threads 4 -exit
+# A stage's log is written line by line, so that a long stage can be followed.
+STAGE     := stdbuf -oL -eL $(OPENROAD)
 FLOW      := flow/$(DESIGN)
 LIB       := flow/lib/flow.tcl flow/lib/scan.tcl flow/grade/asap7_eol.tcl
 
@@ -15,7 +17,7 @@ SYNTH_SOURCES ?= $(shell if [ -f design.json ]; then \
 export SYNTH_SOURCES
 
 .PHONY: all grade synth floorplan gpl place check_floorplan cts repair groute route final gds views views-check \
-	clock_report clean FORCE ci ci-model ci-function ci-flow four-state signoff checks
+	clock_report hold eco clean FORCE ci ci-model ci-function ci-flow four-state signoff checks
 all: gds
 
 # A stage reruns when the hash of its inputs changes. Each .hash file is rewritten only when its content differs,
@@ -43,12 +45,16 @@ $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb FORCE
 	$(call hash_inputs,cts,$(BUILD_DIR)/place.odb $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
 $(BUILD_DIR)/repair.hash: $(BUILD_DIR)/cts.odb FORCE
 	$(call hash_inputs,repair,$(BUILD_DIR)/cts.odb $(FLOW)/setup.tcl $(FLOW)/repair.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
-$(BUILD_DIR)/groute.hash: $(BUILD_DIR)/repair.odb FORCE
-	$(call hash_inputs,groute,$(BUILD_DIR)/repair.odb $(FLOW)/setup.tcl $(FLOW)/groute.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
+$(BUILD_DIR)/hold.hash: $(BUILD_DIR)/repair.odb FORCE
+	$(call hash_inputs,hold,$(BUILD_DIR)/repair.odb $(FLOW)/setup.tcl $(FLOW)/hold.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
+$(BUILD_DIR)/groute.hash: $(BUILD_DIR)/hold.odb FORCE
+	$(call hash_inputs,groute,$(BUILD_DIR)/hold.odb $(FLOW)/setup.tcl $(FLOW)/groute.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/groute.odb FORCE
 	$(call hash_inputs,route,$(BUILD_DIR)/groute.odb $(FLOW)/setup.tcl $(FLOW)/route.tcl $(LIB))
-$(BUILD_DIR)/final.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash_inputs,final,$(BUILD_DIR)/route.odb $(FLOW)/setup.tcl $(FLOW)/final.tcl $(LIB))
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
+	$(call hash_inputs,eco,$(BUILD_DIR)/route.odb $(FLOW)/setup.tcl $(FLOW)/eco.tcl $(FLOW)/$(DESIGN).sdc $(LIB))
+$(BUILD_DIR)/final.hash: $(BUILD_DIR)/eco.odb FORCE
+	$(call hash_inputs,final,$(BUILD_DIR)/eco.odb $(FLOW)/setup.tcl $(FLOW)/final.tcl $(LIB))
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.odb FORCE
 	$(call hash_inputs,gds,$(BUILD_DIR)/final.def flow/lib/gds.py)
 endif
@@ -70,7 +76,7 @@ endif
 floorplan: $(BUILD_DIR)/floorplan.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
-	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log $(FLOW)/floorplan.tcl > /dev/null || { tail -20 $(BUILD_DIR)/floorplan.log; exit 1; }
+	$(STAGE) $(FLOW)/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/floorplan.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/floorplan.txt
 endif
 
@@ -78,7 +84,7 @@ endif
 gpl: $(BUILD_DIR)/gpl.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/gpl.odb: $(BUILD_DIR)/gpl.hash
-	$(OPENROAD) -log $(BUILD_DIR)/gpl.log $(FLOW)/gpl.tcl > /dev/null || { tail -20 $(BUILD_DIR)/gpl.log; exit 1; }
+	$(STAGE) $(FLOW)/gpl.tcl > $(BUILD_DIR)/gpl.log 2>&1 || { tail -20 $(BUILD_DIR)/gpl.log; exit 1; }
 	@head -2 $(BUILD_DIR)/reports/gpl_timing.txt
 endif
 
@@ -86,7 +92,7 @@ endif
 place: $(BUILD_DIR)/place.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash
-	$(OPENROAD) -log $(BUILD_DIR)/place.log $(FLOW)/place.tcl > /dev/null || { tail -20 $(BUILD_DIR)/place.log; exit 1; }
+	$(STAGE) $(FLOW)/place.tcl > $(BUILD_DIR)/place.log 2>&1 || { tail -20 $(BUILD_DIR)/place.log; exit 1; }
 	@head -6 $(BUILD_DIR)/reports/place_timing.txt
 endif
 
@@ -97,35 +103,51 @@ check_floorplan: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
-	$(OPENROAD) -log $(BUILD_DIR)/cts.log $(FLOW)/cts.tcl > /dev/null || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
+	$(STAGE) $(FLOW)/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
 endif
 
-# TIMING REPAIR WITH THE TREE, HOLD AT BOTH CORNERS
+# SETUP REPAIR WITH THE TREE
 repair: $(BUILD_DIR)/repair.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.hash
-	$(OPENROAD) -log $(BUILD_DIR)/repair.log $(FLOW)/repair.tcl > /dev/null || { tail -20 $(BUILD_DIR)/repair.log; exit 1; }
+	$(STAGE) $(FLOW)/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || { tail -20 $(BUILD_DIR)/repair.log; exit 1; }
+endif
+
+# HOLD REPAIR AT FF, THEN AT SS
+hold: $(BUILD_DIR)/hold.odb
+ifneq ($(KEEP_STAGES),1)
+$(BUILD_DIR)/hold.odb: $(BUILD_DIR)/hold.hash
+	HOLD_CORNER=FF $(STAGE) $(FLOW)/hold.tcl > $(BUILD_DIR)/hold_fast.log 2>&1 || { tail -20 $(BUILD_DIR)/hold_fast.log; exit 1; }
+	HOLD_CORNER=SS $(STAGE) $(FLOW)/hold.tcl > $(BUILD_DIR)/hold.log 2>&1 || { tail -20 $(BUILD_DIR)/hold.log; exit 1; }
 endif
 
 # GLOBAL ROUTE AND REPAIR ON ROUTED WIRES
 groute: $(BUILD_DIR)/groute.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.hash
-	$(OPENROAD) -log $(BUILD_DIR)/groute.log $(FLOW)/groute.tcl > /dev/null || { tail -20 $(BUILD_DIR)/groute.log; exit 1; }
+	$(STAGE) $(FLOW)/groute.tcl > $(BUILD_DIR)/groute.log 2>&1 || { tail -20 $(BUILD_DIR)/groute.log; exit 1; }
 endif
 
 # FILL CELLS AND DETAILED ROUTE
 route: $(BUILD_DIR)/route.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
-	$(OPENROAD) -log $(BUILD_DIR)/route.log $(FLOW)/route.tcl > /dev/null || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
+	$(STAGE) $(FLOW)/route.tcl > $(BUILD_DIR)/route.log 2>&1 || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
+endif
+
+# REPAIR ON EXTRACTED WIRES, HOLD AT FF, THEN SETUP AND HOLD AT SS
+eco: $(BUILD_DIR)/eco.odb
+ifneq ($(KEEP_STAGES),1)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
+	ECO_CORNER=FF $(STAGE) $(FLOW)/eco.tcl > $(BUILD_DIR)/eco_fast.log 2>&1 || { tail -20 $(BUILD_DIR)/eco_fast.log; exit 1; }
+	ECO_CORNER=SS $(STAGE) $(FLOW)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
 endif
 
 # FINAL DATABASE, NETLIST, DEF AND SPEF
 final: $(BUILD_DIR)/final.odb
 ifneq ($(KEEP_STAGES),1)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash
-	$(OPENROAD) -log $(BUILD_DIR)/final.log $(FLOW)/final.tcl > /dev/null || { tail -20 $(BUILD_DIR)/final.log; exit 1; }
+	$(STAGE) $(FLOW)/final.tcl > $(BUILD_DIR)/final.log 2>&1 || { tail -20 $(BUILD_DIR)/final.log; exit 1; }
 endif
 
 # GDS, STREAMED BY KLAYOUT FROM THE FINAL DEF

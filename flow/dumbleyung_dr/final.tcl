@@ -1,7 +1,7 @@
 source flow/dumbleyung_dr/setup.tcl
 
 flow_read_liberty SS
-read_db $flow(build)/route.odb
+read_db $flow(build)/eco.odb
 flow_set_rc
 
 # FINAL DATABASE, DEF AND NETLISTS

@@ -1,7 +1,7 @@
 source flow/dumbleyung_dr/setup.tcl
 
-flow_read_corners {SS FF}
-read_db $flow(build)/repair.odb
+flow_read_liberty SS
+read_db $flow(build)/hold.odb
 flow_set_rc
 set_wire_rc -clock -layer $flow(clock_wire_layer)
 set_dont_use $flow(dont_use)
@@ -40,6 +40,8 @@ if {$overflow > 0} { puts "groute: MISS: $overflow overflow remains after $itera
 estimate_parasitics -global_routing
 
 # REPAIR WITH ROUTED WIRES
+# Setup only, at SS and without clock reconvergence pessimism removal, as in the repair stage. Hold is repaired
+# before this stage and again on extracted wires.
 # Repair here is slow and recovers tens of picoseconds, so it runs only when the design arrives within reach of the
 # period. A database further off goes to detailed routing as it is, and its slack is reported as a miss.
 set reach 150                       ;# ps of setup slack
@@ -47,8 +49,9 @@ set worst [sta::worst_slack -max]
 if {$worst > -$reach} {
     global_route -start_incremental
     repair_design
+    set sta_crpr_enabled 0
     repair_timing -setup -repair_tns 100 -max_passes $flow(setup_passes)
-    repair_timing -hold -hold_margin $flow(hold_margin)
+    set sta_crpr_enabled 1
     detailed_placement -max_displacement $flow(legal_displacement)
     global_route -end_incremental -congestion_report_file $flow(build)/reports/groute_congestion_after.rpt
 } else {

@@ -1,6 +1,6 @@
 source flow/dumbleyung_dr/setup.tcl
 
-flow_read_corners {SS FF}
+flow_read_liberty SS
 read_db $flow(build)/cts.odb
 flow_set_rc
 set_wire_rc -clock -layer $flow(clock_wire_layer)
@@ -10,6 +10,11 @@ set_dont_use $flow(dont_use)
 # The SDC is read with the tree in place, so the port budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1
 flow_read_sdc $flow(sdc) func slow
+
+# Clock reconvergence pessimism removal is off while repair runs. With it, each of the tree's 7,700 buffers splits
+# the arrival tags, and repair over 2,263 endpoints had not finished after 87 minutes; without it, it took 14 (r19).
+# Repair then sees the whole clock pessimism, about 20 ps more than sign-off.
+set sta_crpr_enabled 0
 estimate_parasitics -placement
 
 # REBUFFER CHAINS
@@ -41,8 +46,9 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $flow(legal_displacement)
 estimate_parasitics -placement
 
-# Timing repair runs only when the tree leaves the design within reach of the period. Setup repair on a design far
-# off takes hours and recovers little, and hold repair is blocked on paths that miss setup.
+# SETUP REPAIR
+# Setup repair runs only when the tree leaves the design within reach of the period. Setup repair on a design far
+# off takes hours and recovers little.
 set reach 400                       ;# ps of setup slack
 set worst [sta::worst_slack -max]
 if {$worst > -$reach} {
@@ -51,12 +57,11 @@ if {$worst > -$reach} {
     unset_case_analysis [get_ports scan_en]
     repair_design -max_wire_length 150
     set_case_analysis 0 [get_ports scan_en]
-    # fakeram inputs need about 50 ps of hold at every corner, which the fast corner's repair covers with the margin.
-    repair_timing -hold -hold_margin $flow(hold_margin)
     detailed_placement -max_displacement $flow(legal_displacement)
 } else {
     puts "repair: worst setup slack [format %.1f $worst] ps is beyond $reach ps, so no timing repair"
 }
+set sta_crpr_enabled 1
 optimize_mirroring
 check_placement -verbose
 

@@ -1,0 +1,164 @@
+Repair with the tree, global and detailed route (r19)
+=====================================================
+
+The repair stage after the tree did not finish in 87 minutes in r18. This
+record finds why, splits setup and hold repair into stages of their own, adds
+the ECO stage on extracted wires, and takes the database through global route
+and the first two iterations of detailed routing. The RTL is 7b89e14 and the
+stages up to the tree are those of 96387f6 (place.odb and cts.odb of r18).
+Figures are at SS with the end-of-life derates on placement parasitics unless
+a corner or wire model is named.
+
+Setup repair
+------------
+
+Before repair, cts.odb reads -545.3 ps and TNS -97.1 ns over 2,307
+endpoints. The worst 41 are clock gate enables of the track table's compare
+gate copies. The tree stage copies a gate per 64 flops and gives every copy
+the original enable net, so that net reached 71 loads and 172.7 fF with a
+1,238 ps slew and a 214 ps setup time at the gate. ``repair_design`` buffers
+it, after which the design reads -283.5 ps.
+
+``repair_timing`` then made almost no progress. A profile of the running
+stage showed most of the time in OpenSTA's tag handling for clock
+reconvergence pessimism removal (``Tag::matchCmp``, ``pruneCrprArrivals``,
+``VertexPathIterator::findNext``). With removal on, each of the tree's 7,727
+buffers and inverters starts its own clock path, and every incremental update
+sorts the arrivals by them. With removal off during repair, the stage took
+14 minutes. Repair then sees the whole clock pessimism, which is about 20 ps
+more than with removal, so it repairs a little more than needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corners, removal
+     - Repair time
+     - WNS after
+     - TNS after
+   * - r18 repair stage (main build)
+     - SS and FF, on
+     - not finished after 87 min
+     - not reached
+     - not reached
+   * - e1 (scratch)
+     - SS, on
+     - first progress line after 50 min (-197.8 ps), stopped
+     - not reached
+     - not reached
+   * - e2 (scratch), now the repair stage
+     - SS, off
+     - 14 min
+     - -27.1 ps
+     - -412 ps
+
+The repair stage at this commit gave the same database as e2 (same
+checksum). Its worst paths run from ``u_merge.loser_slot[8]`` to
+``u_merge.live[3]`` (-27.1 ps) and from ``u_merge.head_tag[0]`` to
+``u_merge.candidate_high``. The design area is 36,840 um2 (61% of the core),
+against 34,810 um2 after placement. The clock nets still carry slew above the
+90 ps limit at the inputs of nine delay cells of the tree (``trim_3`` to
+``trim_15`` and ``balance_7``, worst 113.5 ps), which ``repair_design`` does not
+touch.
+
+Hold repair
+-----------
+
+The old stage loaded SS and FF in one session. The SDC's derates are shared by
+the corners, so the fast corner carried the slow corner's ageing on its capture
+clock. On repair.odb, with removal on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corners and derates
+     - Removal
+     - Endpoints below 0 ps
+     - Endpoints below 20 ps
+     - Worst
+   * - SS and FF, slow derates on both
+     - on
+     - 3,858
+     - 21,918
+     - -74.0 ps
+   * - SS and FF, slow derates on both
+     - off
+     - 40,129
+     - 46,228
+     - -74.0 ps
+   * - FF, own derates
+     - on
+     - 1,556
+     - 16,970
+     - -36.0 ps (``u_obuf.u_high_ram`` write data)
+   * - SS, own derates
+     - on
+     - 549
+     - not counted
+     - -74.0 ps (``u_apb.access_write``)
+
+Hold repair needs removal on, so it stays slow per endpoint. The two-corner
+session had not passed its first progress line after 60 minutes on 21,918
+endpoints. The hold stage now runs one corner a session, FF and then SS, each
+with its own derates, and with a margin of 5 ps in place of 20. Hold is
+repaired again on extracted wires. Of the FF misses, 1,083 are scan inputs and
+444 data inputs; by unit, the input buffer (349), the merger (332) and the
+track table (326) hold most of them.
+
+The hold stage with these settings was started at this commit and had not
+finished when this record was written, so there is no hold figure after
+repair.
+
+Global and detailed route
+-------------------------
+
+Both runs are scratch runs of the flow's groute and route scripts on
+repair.odb without hold repair (e3), so they show congestion and router
+effort and not the final timing. Global routing's repair was switched off in
+the scratch copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Global route (20 extra iterations allowed)
+     - 0 overflow, M2 43.9%, M3 45.5%, M4 43.6% of resources, 1,983,588 um of wire
+     - 9 min 48 s
+   * - Setup on global-route parasitics
+     - WNS -105.4 ps, TNS -14.4 ns (worse than -27.1 ps on placement estimates)
+     - 
+   * - Detailed route, 0th iteration (8 threads)
+     - 115,405 violations
+     - 42 min
+   * - Detailed route, 1st iteration
+     - 55,688 violations
+     - 43 min
+
+The 0th iteration's violations are mostly on M2 (12,800 shorts, 7,656
+rechecks, 7,047 end-of-line, 3,499 spacing) and M6 spacing (5,858). The
+first pass needed 79 and 85 minutes at 10 threads for 195,838 and 107,287
+(r11). The router's memory peaked at 27 GB. It was still in its 2nd
+iteration at the end of this record.
+
+ECO stage
+---------
+
+``flow/dumbleyung_dr/eco.tcl`` runs after detailed routing, once at FF for
+hold and once at SS for slew, setup and hold. Each session extracts the
+routed wires with the kit's rules, repairs with incremental global routing,
+legalises only new and resized cells while the rest are locked, removes the
+wires of every net whose pins, cells or places changed, and routes again
+before the fill goes back. It has not run yet, since no routed database of
+the reworked RTL exists.
+
+Not run
+-------
+
+- Hold repair at this commit, global routing's repair, detailed routing to
+  the end, the ECO stage, the final stage and sign-off.
+- The gate copies' enable nets are buffered only by the repair stage. The
+  enable paths of copies still lose about 90 ps to the gate's early clock
+  (a copy's clock pin at about 300 ps, its flops at about 400 ps). Placement
+  does not model this, since its clocks are ideal.

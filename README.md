@@ -21,9 +21,12 @@ strong driver before repair and repairs timing over every endpoint. Placement re
 then leaves -89 ps at SS on one scan-chain hop and -94 ps of TNS, with 15,504 cells
 added (+14%), against -466 ps and +37% before (runs/r18_repair_buffers.rst). The clock
 tree copies its gates per 64 flops and pads early branches with delay cells: 369.9 to
-422.3 ps at SS on placement estimates, a spread of 52.4 ps. Timing repair with the tree,
-global and detailed routing of the reworked RTL are the next runs, so the routed
-figures below are still the first pass's (r11 to r14).
+422.3 ps at SS on placement estimates, a spread of 52.4 ps. Setup repair with the tree,
+now run without clock reconvergence pessimism removal, takes 14 minutes and leaves
+-27.1 ps at SS; a scratch global route of that database has no overflow, and the router
+left 55,688 violations after its 1st iteration (runs/r19_tree_repair.rst). Hold repair,
+one corner a session, detailed routing to the end and the ECO stage are the next runs,
+so the routed figures below are still the first pass's (r11 to r14).
 What is open is listed in signoff/pending and in runs/.
 
 ## Targets and measured results
@@ -39,6 +42,8 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Setup at SS before placement, no wires | WNS >= 0 | -232 ps (b7a1061, worst in the scheduler's grant); the scheduler's worst endpoint -32 ps on 7b89e14 | scratch OpenSTA runs (r16, r17) |
 | Setup at SS after placement repair | WNS >= -50 ps, repair within 10% of cells | -88.8 ps (a scan-chain hop that repair strung with 50 buffers), TNS -94 ps, 123,809 cells (+14.3%), outline 307.260 x 204.930 um, wire-length placement at density 0.75 | 7b89e14, `make place` at 96387f6 (r18) |
 | Insertion delay and spread of clk after the tree, placement estimates | 350 ps, 80 ps | 369.9 to 422.3 ps, 52.4 ps at SS over 27,051 flop and SRAM clock pins; WNS -545 ps before repair with the tree | 7b89e14, `make cts` at 96387f6 (r18) |
+| Setup at SS after repair with the tree, placement estimates | WNS >= 0 | -27.1 ps, TNS -412 ps, cell area 36,840 um2 (61%); -105.4 ps on global-route wires before hold repair (scratch) | 7b89e14, `make repair` at this README's commit (r19) |
+| Global route overflow, reworked RTL | none | 0 (scratch global route of the repaired database without hold repair) | 7b89e14, run e3 (r19) |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
 | Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
 | Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
@@ -62,8 +67,9 @@ are from the frozen RTL (commit e4ae54f and its merge).
   resizer spaced repeaters by the drive of each net's original driver, which cost
   40,233 buffers in r17; strong drivers ahead of repair and timing repair over every
   endpoint fixed that. The clock tree is 72 ps over its insertion target on placement
-  estimates, and the tree's repair, routing and the sign-off of the reworked RTL have
-  not run. The items below are the first pass's.
+  estimates. Setup repair with the tree leaves -27.1 ps; hold repair, detailed routing
+  to the end, the ECO stage and the sign-off of the reworked RTL have not run
+  (runs/r19_tree_repair.rst). The items below are the first pass's.
 - Size: the tables, stores and queues are flops, and ASAP7 flops have no enable. Clock
   gates inferred for every enable group of eight or more flops keep the mux count down,
   and the design is still about 3.2 times the estimate.
@@ -133,8 +139,9 @@ with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
   synthesis and the floorplan, `signoff run --early` on the floorplan database and the
   four-state reset run. Placement and the floorplan and scan check run in the full flow
   only.
-- Flow stages: `make synth`, `floorplan`, `gpl`, `place`, `cts`, `repair`, `groute`,
-  `route`, `final` and `gds`. Each saves a database under build/dumbleyung_dr/ and
+- Flow stages: `make synth`, `floorplan`, `gpl`, `place`, `cts`, `repair` (setup),
+  `hold` (FF, then SS), `groute`, `route`, `eco` (repair on extracted wires, FF, then SS),
+  `final` and `gds`. Each saves a database under build/dumbleyung_dr/ and
   reruns only when the content of its inputs changes. `KEEP_STAGES=1` takes the stage
   files of a build folder as they are (an earlier run's), so that no stage reruns there.
 - Hand-off views: `make views` writes, from the final database, the GDS, the abstract
