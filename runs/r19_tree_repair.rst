@@ -105,9 +105,12 @@ repaired again on extracted wires. Of the FF misses, 1,083 are scan inputs and
 444 data inputs; by unit, the input buffer (349), the merger (332) and the
 track table (326) hold most of them.
 
-The hold stage with these settings was started at this commit and had not
-finished when this record was written, so there is no hold figure after
-repair.
+The hold stage at this record's flow commit (1c06fb8) took 13 minutes at FF
+and inserted 3,649 hold buffers (+0.7% of area), leaving +4.05 ps of hold at
+FF. The SS session inserted 75 more and left +5.21 ps of hold at SS. Setup at
+SS after hold repair reads -27.1 ps and TNS -457 ps on placement estimates,
+with 37,112 um2 of cell area (61%). The global route stage was started on
+this database and had not finished when this record was written.
 
 Global and detailed route
 -------------------------
@@ -156,7 +159,7 @@ the reworked RTL exists.
 Not run
 -------
 
-- Hold repair at this commit, global routing's repair, detailed routing to
+- Global routing's repair at this commit, detailed routing to
   the end, the ECO stage, the final stage and sign-off.
 - The gate copies' enable nets are buffered only by the repair stage. The
   enable paths of copies still lose about 90 ps to the gate's early clock
