@@ -211,10 +211,10 @@ records beside this table give the cause and the fix. Times are at the slow corn
    * - r19 repair with the tree, route
      - reworked engine (7b89e14), stages to the tree at 96387f6
      - repair with the tree; global route and two router iterations in scratch (run e3)
-     - -27.1 after repair with the tree; -105.4 on global-route wires in scratch, no hold repair
-     - -0.412 after repair with the tree; -14.4 at global route
+     - -27.1 after repair with the tree; -259.5 after the global route stage (clock arrivals 333 to 594 ps on its wires)
+     - -0.457 after hold repair; -160.5 after the global route stage
      - +4.05 at FF and +5.21 at SS after hold repair (3,724 buffers); -36.0 at FF and -74.0 at SS before
-     - 0 in a scratch global route (run e3)
+     - 0 (global route stage at 1c06fb8, and scratch run e3)
      - 115,405 and 55,688 router violations after iterations 0 and 1 (scratch, 8 threads)
      - 108,305 synthesised (27,434 flops)
      - 36,840 after repair with the tree

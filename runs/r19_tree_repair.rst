@@ -109,8 +109,22 @@ The hold stage at this record's flow commit (1c06fb8) took 13 minutes at FF
 and inserted 3,649 hold buffers (+0.7% of area), leaving +4.05 ps of hold at
 FF. The SS session inserted 75 more and left +5.21 ps of hold at SS. Setup at
 SS after hold repair reads -27.1 ps and TNS -457 ps on placement estimates,
-with 37,112 um2 of cell area (61%). The global route stage was started on
-this database and had not finished when this record was written.
+with 37,112 um2 of cell area (61%).
+
+The global route stage at 1c06fb8 then ran on the main build. Global routing
+ended with 0 overflow after 10 min 56 s. On its parasitics the design read
+-117 ps (removal off), and ``repair_design`` added 1,458 buffers on 834 nets
+over the slew limit. Setup repair reached -97.4 ps with removal off. After
+the incremental global route that closes the repair, the stage's report
+reads -259.5 ps, TNS -160.5 ns and hold -168.0 ps at SS (groute_timing.txt).
+The worst path launches from ``u_sched.near_p[1][13]`` with a clock arrival of
+594.0 ps and is captured at ``g_lane[1].u_lane.s1_slot[4]`` at 332.7 ps. On
+placement estimates the tree's arrivals lay between 369.9 and 422.3 ps, so on
+global-route wires the clock tree itself is about 260 ps out of balance. The
+cause has not been found yet. The tree is built and balanced with clock wires
+estimated as M6, while its routes have their non-leaf nets on M6 and M7 and
+their leaf nets on the signal layers. The same path's last net, from an OR3x4
+in the scheduler to the lane, carries 64.3 fF and a 349 ps slew at the flop.
 
 Global and detailed route
 -------------------------
@@ -142,8 +156,10 @@ the scratch copy.
 The 0th iteration's violations are mostly on M2 (12,800 shorts, 7,656
 rechecks, 7,047 end-of-line, 3,499 spacing) and M6 spacing (5,858). The
 first pass needed 79 and 85 minutes at 10 threads for 195,838 and 107,287
-(r11). The router's memory peaked at 27 GB. It was still in its 2nd
-iteration at the end of this record.
+(r11). The 2nd iteration ended with 58,506. The router's memory stood at
+27 GB, and the kernel stopped it for lack of memory in its 3rd iteration,
+while the CI dry run's synthesis ran beside it. A routing run needs the
+machine's memory to itself.
 
 ECO stage
 ---------
@@ -159,7 +175,7 @@ the reworked RTL exists.
 Not run
 -------
 
-- Global routing's repair at this commit, detailed routing to
+- The clock tree's arrivals on global-route wires, sink by sink, detailed routing to
   the end, the ECO stage, the final stage and sign-off.
 - The gate copies' enable nets are buffered only by the repair stage. The
   enable paths of copies still lose about 90 ps to the gate's early clock

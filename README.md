@@ -25,7 +25,9 @@ tree copies its gates per 64 flops and pads early branches with delay cells: 369
 now run without clock reconvergence pessimism removal, takes 14 minutes and leaves
 -27.1 ps at SS; a scratch global route of that database has no overflow, and the router
 left 55,688 violations after its 1st iteration (runs/r19_tree_repair.rst). Hold repair,
-one corner a session, leaves +4.05 ps at FF and +5.21 ps at SS. Detailed routing to the end and the ECO stage are the next runs,
+one corner a session, leaves +4.05 ps at FF and +5.21 ps at SS. The global route stage
+has no overflow but reads -259.5 ps, because on its wires the clock arrivals spread from
+333 to 594 ps; that is the next thing to find. Detailed routing to the end and the ECO stage are the next runs,
 so the routed figures below are still the first pass's (r11 to r14).
 What is open is listed in signoff/pending and in runs/.
 
