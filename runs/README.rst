@@ -211,7 +211,7 @@ records beside this table give the cause and the fix. Times are at the slow corn
    * - r19 repair with the tree, route
      - reworked engine (7b89e14), stages to the tree at 96387f6
      - repair with the tree; global route and two router iterations in scratch (run e3)
-     - -27.1 after repair with the tree; -259.5 after the global route stage (clock arrivals 333 to 594 ps on its wires)
+     - -27.1 after repair with the tree; -259.5 in the global route stage's report (clock arrivals 333 to 594 ps there, 392.8 to 474.5 ps on a fresh global route)
      - -0.457 after hold repair; -160.5 after the global route stage
      - +4.05 at FF and +5.21 at SS after hold repair (3,724 buffers); -36.0 at FF and -74.0 at SS before
      - 0 (global route stage at 1c06fb8, and scratch run e3)

@@ -119,12 +119,15 @@ the incremental global route that closes the repair, the stage's report
 reads -259.5 ps, TNS -160.5 ns and hold -168.0 ps at SS (groute_timing.txt).
 The worst path launches from ``u_sched.near_p[1][13]`` with a clock arrival of
 594.0 ps and is captured at ``g_lane[1].u_lane.s1_slot[4]`` at 332.7 ps. On
-placement estimates the tree's arrivals lay between 369.9 and 422.3 ps, so on
-global-route wires the clock tree itself is about 260 ps out of balance. The
-cause has not been found yet. The tree is built and balanced with clock wires
-estimated as M6, while its routes have their non-leaf nets on M6 and M7 and
-their leaf nets on the signal layers. The same path's last net, from an OR3x4
-in the scheduler to the lane, carries 64.3 fF and a 349 ps slew at the flop.
+placement estimates the tree's arrivals lay between 369.9 and 422.3 ps.
+A scratch session that read the saved groute.odb, routed it globally afresh
+with the stage's settings and measured every clock sink at SS gave 392.8 to
+474.5 ps, a spread of 81.6 ps, with 16 sinks above 60 ps of slew. So the
+spread in the stage's report comes from the parasitics read after the
+incremental global route, not from the tree, and the stage's report is not
+trusted until that is understood. The same path's last net, from an OR3x4 in
+the scheduler to the lane, carries 64.3 fF and a 349 ps slew at the flop in
+that report.
 
 Global and detailed route
 -------------------------

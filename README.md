@@ -26,8 +26,9 @@ now run without clock reconvergence pessimism removal, takes 14 minutes and leav
 -27.1 ps at SS; a scratch global route of that database has no overflow, and the router
 left 55,688 violations after its 1st iteration (runs/r19_tree_repair.rst). Hold repair,
 one corner a session, leaves +4.05 ps at FF and +5.21 ps at SS. The global route stage
-has no overflow but reads -259.5 ps, because on its wires the clock arrivals spread from
-333 to 594 ps; that is the next thing to find. Detailed routing to the end and the ECO stage are the next runs,
+has no overflow but its report reads -259.5 ps with clock arrivals from 333 to 594 ps,
+while a fresh global route of the same database puts the tree at 392.8 to 474.5 ps; the
+parasitics after the incremental route are the next thing to find. Detailed routing to the end and the ECO stage are the next runs,
 so the routed figures below are still the first pass's (r11 to r14).
 What is open is listed in signoff/pending and in runs/.
 
