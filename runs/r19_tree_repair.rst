@@ -122,7 +122,8 @@ The worst path launches from ``u_sched.near_p[1][13]`` with a clock arrival of
 placement estimates the tree's arrivals lay between 369.9 and 422.3 ps.
 A scratch session that read the saved groute.odb, routed it globally afresh
 with the stage's settings and measured every clock sink at SS gave 392.8 to
-474.5 ps, a spread of 81.6 ps, with 16 sinks above 60 ps of slew. So the
+474.5 ps, a spread of 81.6 ps, with 16 sinks above 60 ps of slew, and setup -109.0 ps, TNS -14.7 ns and hold
+-42.6 ps at SS. So the
 spread in the stage's report comes from the parasitics read after the
 incremental global route, not from the tree, and the stage's report is not
 trusted until that is understood. The same path's last net, from an OR3x4 in
