@@ -175,3 +175,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
 - Power feed points: `python3 scripts/power_sources.py --odb build/dumbleyung_dr/floorplan.odb`
   rewrites signoff/dumbleyung_dr.sources.toml from the grid.
 - Vectors: `python3 model/gen_cases.py` rewrites tests/cases/.
+- Slot against LANES: `scripts/slot_lanes.sh [LANES ...]` (8, 9 and 10 by default) builds the
+  workload run of the bench with the top's LANES set on a run-time copy of the bench, and
+  prints each run's slot figure, the range of the gaps that the figure counts and the verdict.
+  It runs outside CI.
