@@ -146,7 +146,11 @@ module dd_apb (
   logic [15:0] counter [5];
 
   always_ff @(posedge clk) begin
-    increment <= {count_event_out, count_event_drop, count_bucket_drop, count_framing, count_bad_word};
+    if (!rst_int_n) begin
+      increment <= 5'd0;
+    end else begin
+      increment <= {count_event_out, count_event_drop, count_bucket_drop, count_framing, count_bad_word};
+    end
   end
 
   always_ff @(posedge clk) begin
