@@ -158,13 +158,15 @@ Both streams use valid/ready. A word is transferred at a rising edge of
 ``clk`` at which valid and ready are both high. ``trk_ready`` never depends
 combinationally on ``trk_valid``. Once ``srv_valid`` is high it stays high
 with ``srv_data`` unchanged until the word is transferred, unless ``rst_n``
-goes low. The block can take one track word per cycle and send one survivor
-word per cycle.
+goes low. The fitter may change or withdraw ``trk_valid`` and ``trk_data``
+until the word is transferred. The block can take one track word per cycle and
+send one survivor word per cycle.
 
 The APB slave follows APB3 with wait states. Every access, read or write,
 crosses to the clk domain and back, so each one takes several pclk cycles
 before ``apb_pready``. The count depends on the phase between the clocks and
-is not fixed.
+is not fixed. ``pclk`` may have any period of 10 ns or more and may stop
+between accesses.
 
 
 Stream words
@@ -315,7 +317,8 @@ Counters
   holds 16.
 - EVENTS_OUT counts one for each trailer transferred on the survivor port.
 
-Each counter increments at most once per cycle. The drop counters stop at
+A counter includes each word by the fourth ``clk`` edge after the word is
+transferred on its port. Each counter increments at most once per cycle. The drop counters stop at
 0xFFFF and EVENTS_OUT wraps to 0. A write to a counter clears it whatever the
 data. When an increment and a clear fall in the same ``clk`` cycle, the clear
 wins and the counter reads 0 afterwards.
@@ -385,7 +388,9 @@ stream and the configuration of each event.
 Resets
 ------
 
-Each reset can be applied alone, at any time, with traffic in flight.
+At power-up both resets must be applied, in either order, each while its own
+clock runs. After that each reset can be applied alone, at any time, with
+traffic in flight.
 
 rst_n
 ~~~~~
@@ -410,10 +415,8 @@ edge that samples it high again. A pulse that is low for one cycle only
    * - R + 3
      - Earliest edge at which a track word is accepted.
 
-After a pulse of one or two cycles, ``srv_valid`` can still be high at an
-edge up to E + 2 while the pin is high, and a word of the cut event can be
-transferred there. From E + 3 ``srv_valid`` stays low until the header of the
-first new event reaches the output.
+``srv_valid`` is low from edge E until the header of the first new event
+reaches the output.
 
 A word accepted before E is part of the traffic that the reset discards. The
 reset acts on each part of the block as follows:
@@ -422,8 +425,8 @@ reset acts on each part of the block as follows:
 - Every event in flight is discarded, with the words in the skid buffer, the
   pending header and its snapshot, both halves of the bucket store, the
   commit queue, the output FIFO and the output register.
-- The input is outside an event, so every word up to the next header is
-  dropped and counted in FRAMING_DROPS.
+- The input is outside an event, so every track and trailer up to the next
+  header is dropped and counted in FRAMING_DROPS.
 - The output restarts with the header of the first event whose header is
   accepted after the reset. An event that was being sent when the reset came
   may have been cut without its trailer.

@@ -44,7 +44,8 @@ the function follows from it alone.
   Events that closed before the marker stay in the expected stream, because the testbench
   accepts them cut short. A presetn reset point changes nothing.
 
-The counters are exact only once the block is idle. The model therefore refuses a
+A counter includes a word only by the fourth ``clk`` edge after its transfer
+(interface description, section Counters). The model therefore refuses a
 counter read that does not follow a drain with the input outside an event, so a case
 cannot ask for a value that depends on timing. The generator places every counter read
 after a drain.

@@ -21,7 +21,10 @@ slot for what the model does not see. Under the rules of the reworked engine
 (section Compare engine) the cycle model gives 383 to 414 cycles per event
 of the workload at 10 lanes, 391 to 450 at 9 and 405 to 466 at 8, with 8
 provisional entries per lane and a commit ring of 32 places. Only 10 lanes
-meet the rule, so ``LANES`` is 10.
+meet the rule, so ``LANES`` is 10. In simulation of the RTL the workload's
+slot is 436 cycles at 10 lanes, 457 at 9 and 482 at 8 (the widest gap between
+output trailers from the third on), so the 450-cycle slot is missed at 8 and
+9 lanes (run r22).
 
 Ports, registers, word layouts and the behaviour at each reset edge are
 specified in the interface description.
@@ -79,7 +82,8 @@ and counted in FRAMING_DROPS. Inside an event, a trailer closes it. A header
 inside an event closes the current event as if its trailer had come, counts
 one framing fault and opens a new event. Bad words are dropped and counted
 anywhere and never change the framing state. After ``rst_n`` the input is
-outside an event, so every word up to the next header is dropped.
+outside an event, so every track and trailer up to the next header is
+dropped.
 
 An event with no stored tracks gives its header and a trailer with a count of
 zero.

@@ -276,7 +276,7 @@ module dumbleyung_dr_tb;
       end
 
       // survivor output
-      // The output register is reset at E+2, so a held word may vanish up to edge E+3.
+      // A held word is dropped when rst_n falls, so the hold check pauses until edge E+3.
       if (holding && fall_edges > 3) begin
         if (srv_valid !== 1'b1)
           fail("srv_valid dropped before srv_ready was high");
@@ -482,8 +482,7 @@ module dumbleyung_dr_tb;
     if (!with_access)
       rst_n = 1'b1;
 
-    // After a short pulse a word of the cut event can still leave at E+1 or E+2, so the
-    // expected stream moves to the next part just before edge E+3.
+    // The expected stream moves to the next part just before edge E+3.
     repeat (2) @(negedge clk);
     part++;
     part_position = 0;

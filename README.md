@@ -42,6 +42,7 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 436 cycles | reworked RTL 7b89e14, `signoff --only design,bench,coverage,mutants` (r17) |
+| Slot at 8 lanes, as the requirements plan the engine | 450 cycles | missed: 482 cycles at LANES 8 and 457 at 9, so the block has 10 lanes | 03f0ce1, `scripts/slot_lanes.sh` (r22) |
 | Modelled slot at the chosen LANES | 420 cycles | 368 to 413 (LANES 10, reworked rules) | `python3 model/dd_cycles.py` (r16) |
 | Synthesised cells of the reworked RTL | 75,000 | 107,939 (27,490 flops); the scheduler 46,700 of them | 7eeb563, `make synth` (r21) |
 | Setup at SS before placement, no wires | WNS >= 0 | -232 ps (b7a1061, worst in the scheduler's grant); the scheduler's worst endpoint -32 ps on 7b89e14 | scratch OpenSTA runs (r16, r17) |
