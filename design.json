@@ -62,7 +62,7 @@
       "+case=overflow +ready=60 +seed=3",
       "+case=framing+lane_reuse",
       "+case=config+stale_half+table_edge",
-      "+case=reset_clk+reset_flight +ready=60 +seed=2",
+      "+case=reset_clk+reset_flight+reset_pulse +ready=60 +seed=2",
       "+case=reset_apb+reread_fill",
       "+case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight",
       "+case=dense+crowd+ring_cancel",

@@ -116,6 +116,12 @@ An expected entry of kind 1 is an output word and kind 2 is an rst_n marker.
    * - reset_apb
      - presetn in mid-event after three writes and again after two more, readback showing
        the configuration kept
+   * - reset_pulse
+     - ten rst_n resets, each right after a counted word: the 17th track of bucket (2, 2),
+       the 257th track of an event with four tracks in every bucket, a track outside an
+       event, a bad word, and the output trailer that a drain waits for. Each is played
+       with a long reset and with a one-cycle pulse, at THRESHOLD 7, and every counter
+       and THRESHOLD are read 200 cycles after a drain
    * - dr3_chain
      - ranks A > B > C with A-B and B-C duplicates and A, C two curvature bins apart,
        alone, with low-ranked tracks keeping A busy, in reverse arrival and at equal quality

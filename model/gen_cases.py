@@ -1308,6 +1308,45 @@ def case_table_edge():
     return items
 
 
+def counted_last(rng, kind, number):
+    """Stream words whose last one is counted: a bucket drop, an event drop, a framing
+    fault, a bad word, or the trailer of an event that the drain waits for."""
+    stubs = LayerStubs(rng)
+    if kind == 0:
+        tracks = [record(rng, rng.randrange(64), 2, 2, stubs.fresh()) for _ in range(17)]
+        return [word(header(0x4400 + number))] + [word(t) for t in tracks]
+    if kind == 1:
+        cells = [(c, p) for c in range(8) for p in range(8)] * 4
+        rng.shuffle(cells)
+        tracks = [record(rng, rng.randrange(64), c, p, stubs.fresh()) for c, p in cells + cells[:1]]
+        return [word(header(0x4400 + number))] + [word(t) for t in tracks]
+    if kind == 2:
+        return [word(trailer(0x5A)), word(record(rng, 40, 3, 5, stubs.fresh()))]
+    if kind == 3:
+        tracks = [record(rng, rng.randrange(64), rng.randrange(8), rng.randrange(8), stubs.fresh())
+                  for _ in range(3)]
+        return [word(header(0x4400 + number))] + [word(t) for t in tracks] + [word(bad(9, number))]
+    tracks = [record(rng, rng.randrange(64), rng.randrange(8), rng.randrange(8), stubs.fresh())
+              for _ in range(40)]
+    return event(0x4400 + number, tracks) + [drain()]
+
+
+def case_reset_pulse():
+    rng = random.Random(263)
+    items = []
+
+    # The bench makes the first rst_n point of a case long and the second a one-cycle
+    # pulse, and so on by turns, so each round is played once with each. A reset point
+    # takes effect at the falling edge after the last word or drain, which puts that
+    # count at E - 1.
+    for number in range(10):
+        items += [write(dm.ADDR_THRESHOLD, 7)]
+        items += counted_last(rng, number // 2, number)
+        items += [reset(dm.RESET_CLK), drain(), idle(200)]
+        items += counter_reads() + [read(dm.ADDR_THRESHOLD)]
+    return items
+
+
 CASES = [
     ("workload", case_workload),
     ("mixed", case_mixed),
@@ -1331,6 +1370,7 @@ CASES = [
     ("ring_cancel", case_ring_cancel),
     ("reread_fill", case_reread_fill),
     ("reset_flight", case_reset_flight),
+    ("reset_pulse", case_reset_pulse),
     ("table_edge", case_table_edge),
 ]
 

@@ -226,7 +226,8 @@ command = "openroad -no_init -threads 4 -exit tests/cases/faults/clock_fixture.t
 says = "trunk nets below M6 beyond"
 
 # FAULTS OF THE ENGINE AND RESET RTL
-# Each patch plants a hazard of the design review in the RTL, and the bench run that covers it must fail.
+# Each patch plants a hazard of the design review or a lost reset in the RTL, and the bench run that covers it must
+# fail.
 [[fault]]
 patch = "tests/cases/faults/dr3_loser_chain.patch"
 fails = "bench:run/case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight"
@@ -241,4 +242,8 @@ fails = "bench:run/case=dr3_chain+dr4_fold+dr5_order+prov_full+cancel_flight"
 
 [[fault]]
 patch = "tests/cases/faults/reset_one_domain.patch"
-fails = "bench:run/case=reset_clk+reset_flight,ready=60,seed=2"
+fails = "bench:run/case=reset_clk+reset_flight+reset_pulse,ready=60,seed=2"
+
+[[fault]]
+patch = "tests/cases/faults/counter_pulse_no_reset.patch"
+fails = "bench:run/case=reset_clk+reset_flight+reset_pulse,ready=60,seed=2"
