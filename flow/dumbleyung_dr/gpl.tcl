@@ -15,6 +15,8 @@ set_clock_latency $flow(clock_latency) [all_clocks]
 # GLOBAL PLACEMENT
 # The placer runs on wire length and timing is repaired in the next stage. Timing-driven placement took 50 minutes
 # instead of 20 at 110,000 cells, and repair then added as many buffers and ended no better (run r17).
+# Routability mode judges the congestion once the spreading is nearly done and widens cells only where it is above
+# its target. At a density of 0.65 it found a weighted congestion of 0.84 against 1.01 and widened nothing (r22).
 # With unit regions, the placer counts every placement blockage against the room of each region (GPL-0301), so the
 # keep-out's blockage is lifted while it runs. The keep-out has no rows, so no cell can be placed there meanwhile.
 set block [ord::get_db_block]
@@ -26,7 +28,7 @@ if {[llength [$block getRegions]]} {
     }]
     foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 }
-global_placement -density $flow(place_density) -pad_left 1 -pad_right 1
+global_placement -density $flow(place_density) -routability_driven -pad_left 1 -pad_right 1
 foreach box $blockages { odb::dbBlockage_create $block {*}$box }
 
 # The unit regions guide global placement only. Repair, tree and hold buffers join no group, so the regions go

@@ -10,29 +10,13 @@ set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 
 set_thread_count $threads
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_trunk_layers)
 
-# GUIDES FROM A FULL GLOBAL ROUTE
-# The global route stage repairs inside an incremental global route. On the parasitics after that incremental
-# route the tree's arrivals spread from 332.7 to 594.0 ps and setup read -259.5 ps at SS; a full global route of
-# the same saved database put the tree at 392.8 to 474.5 ps and setup at -109.0 ps (run record r19). The detailed
-# router therefore follows the guides of a full global route of the repaired placement, with the global route
-# stage's layer settings, and the timing on those guides is reported here.
-foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_macro_extension 2
-file delete -force $flow(build)/reports/route_guides_congestion.rpt
-global_route -congestion_iterations 20 -allow_congestion -verbose \
-    -congestion_report_file $flow(build)/reports/route_guides_congestion.rpt
-set overflow 0
-if {[file exists $flow(build)/reports/route_guides_congestion.rpt]} {
-    set stream [open $flow(build)/reports/route_guides_congestion.rpt]
-    foreach line [split [read $stream] "\n"] {
-        if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
-    }
-    close $stream
-}
-puts "route: overflow $overflow on the full global route"
-if {$overflow > 0} { puts "route: MISS: $overflow overflow remains on the full global route" }
+# GUIDES OF THE GLOBAL ROUTE STAGE
+# The detailed router follows the routes that the global route stage saved with its database. A fresh full global
+# route had replaced them since r19, when the stage repaired inside an outer incremental route that left the tree's
+# arrivals spread from 332.7 to 594.0 ps. The stage no longer does that, and on build B of r22 its saved routes
+# read -105.9 ps and TNS -4.2 ns with clock arrivals of 376.8 to 449.6 ps, while a fresh full route of the same
+# database read -135.5 ps and TNS -62.6 ns with arrivals of 392.0 to 522.1 ps.
+if {![grt::have_routes]} { flow_fail "route: the global route database holds no routes" }
 estimate_parasitics -global_routing
 flow_report_timing $flow(build)/reports/route_guides_timing.txt
 puts [exec head -8 $flow(build)/reports/route_guides_timing.txt]

@@ -41,7 +41,7 @@ set flow(tap_distance) 25
 set flow(pin_layers) {M4 M5}
 
 # PLACEMENT
-set flow(place_density) 0.75       ;# 0.60 left 105 ps more and 4,000 more repair buffers (r17)
+set flow(place_density) 0.65       ;# 0.75 left 55,562 router violations after two iterations, 0.65 left 36,421 (r21, r22)
 set flow(clock_latency) 350         ;# target insertion delay, ideal clocks until the tree
 set flow(setup_margin) 0
 set flow(setup_passes) 10           ;# repair_timing over every violating endpoint
