@@ -238,3 +238,13 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - 115,830 and 56,182 router violations after iterations 0 and 1 (S, 12 threads, 32 min)
      - 107,939 synthesised (27,490 flops); 123,145 after placement repair (C)
      - 37,193 (61%) at global route (C)
+   * - r22 reset pulse
+     - count pulse register reset (03f0ce1), flow at density 0.75 (A) and 0.65 (B)
+     - every stage again from an empty build folder; route_start on B with a fresh full global route and with the saved global routes
+     - -150.4 (A) and -105.9 (B) in the global route stage's report; -135.5 on a fresh full global route of B
+     - -36.5 (A) and -4.2 (B) in the global route stage; -62.6 on the fresh route of B
+     - +4.51 at FF and +6.34 at SS after the hold stage (B); -24.4 at SS in the global route stage (B)
+     - 0 (both builds); 59 on a fresh route of A with 0.40 on M2 and 0.30 on M3
+     - 90,012 and 36,654 router violations after iterations 0 and 1 on the saved routes (B, 12 threads, 30 min); 88,405 and 36,421 on the fresh route
+     - 107,838 synthesised (27,490 flops); 124,039 after placement repair (B)
+     - 37,231 (61%) at global route (B)

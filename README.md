@@ -8,31 +8,30 @@ stubs into the survivor and sends the survivors on in rank order. It is one flat
 on ASAP7 at 1.002 GHz with 16 fakeram_256x64 and 2 fakeram7_128x64 macros, and it must
 sign off at end of life.
 
-![Build S of run r21 (RTL 5fec8c9) after the router's first two iterations: flops coloured by unit (track table green, scheduler orange, lanes blue, merger red, input side purple, output FIFO gold), other cells grey, SRAMs hatched, router markers red](runs/r21_markers.png)
+![Build B of run r22 (RTL 03f0ce1, density 0.65) after the router's first two iterations on a fresh global route: flops coloured by unit (track table green, scheduler orange, lanes blue, merger red, input side purple, output FIFO gold), other cells grey, SRAMs hatched, router markers red](runs/r22_markers.png)
 
 **Status: engine reworked, RTL not frozen, not signed off.** The first pass (RTL frozen
 at e4ae54f, runs r07 to r14) was about three times the cell estimate and missed the
 period by about 1.5 ns at SS on routed wires, so the freeze was lifted for one rework
 of the compare engine (runs/r15_rework_plan.rst). The reworked RTL passes every
-testbench run with a workload slot of 436 cycles and synthesises to 107,939 cells
-against the bar of 75,000 (runs/r16_reworked_rtl.rst, runs/r21_delivery_registers.rst).
-In the outline sized from its area (307.260 x 204.930 um), placement repair leaves
--10.2 ps at SS and adds 14.1% to the cells, and repair with the tree -33.8 ps. Since
-7eeb563 the scheduler registers the slot that it delivers to a lane and keeps its own
-copy of the read address for the multicast logic, so no path runs from the multicast
-match across the lanes. The global route stage no longer repairs inside an outer
-incremental route and repairs slew again after its timing repair. Its report reads
--41.4 ps at SS, TNS -3.5 ns and hold -3.4 ps, against -259.5 ps before; a fresh full
-global route of the same database, which the detailed router follows, reads -44.2 ps,
-TNS -2.6 ns and hold -7.1 ps with no overflow (runs/r21_delivery_registers.rst). Detailed routing now runs as two stages, so that a
-session can stop between them. On build S of r21 (RTL 5fec8c9) the router's first two
-iterations left 56,182 violations in 32 minutes, most of them in the scheduler and in
-the crossbar's logic between the scheduler and the lanes. Going on from those wires, the
-router stopped with DRT-1231 at a scan input, and its retry came back to 77,005
-violations after its 4th iteration, so the split has not yet paid off. No database of the reworked
-RTL has been routed to the end, so the ECO stage, the final stage and sign-off have
-not run on it, and the routed figures below are still the first pass's (r11 to r14).
-What is open is listed in signoff/pending and in runs/.
+testbench run with a workload slot of 436 cycles and synthesises to 107,838 cells
+against the bar of 75,000. Since 03f0ce1 the counters' count pulse register is reset,
+so a one-cycle `rst_n` pulse clears every count of the traffic that it discards
+(runs/r22_reset_pulse.rst).
+
+The layout of 03f0ce1 (r22, build B) is placed at a density of 0.65 in the outline sized
+from the area (307.260 x 204.930 um). Repair with the tree leaves -70.9 ps at SS, and the
+global route stage -105.9 ps, TNS -4.2 ns and hold -24.4 ps with no overflow. The same
+netlist at the former density of 0.75 (build A) read -150.4 ps and TNS -36.5 ns there,
+and r21's build C of the RTL before the mend -41.4 ps, so the timing after placement
+varies widely with small changes. The detailed router now follows the global route
+stage's saved routes, since a fresh full global route of build B spread the clock
+arrivals from 73 to 130 ps and read -135.5 ps. At a density of 0.65 the router's first
+two iterations leave 36,654 violations against 55,562 at 0.75 (r21), still gathered in
+the scheduler and in the crossbar's logic. No database of the reworked RTL has been
+routed to the end, so the ECO stage, the final stage and sign-off have not run on it,
+and the routed figures below are still the first pass's (r11 to r14). What is open is
+listed in signoff/pending and in runs/.
 
 ## Targets and measured results
 
@@ -41,16 +40,16 @@ are from the frozen RTL (commit e4ae54f and its merge).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 436 cycles | reworked RTL 7b89e14, `signoff --only design,bench,coverage,mutants` (r17) |
+| Sustained slot, 192 tracks and 2,300+ pairs per event | 450 cycles | 436 cycles | 19634eb, `.ci/run` on a clean clone (r22) |
 | Slot at 8 lanes, as the requirements plan the engine | 450 cycles | missed: 482 cycles at LANES 8 and 457 at 9, so the block has 10 lanes | 03f0ce1, `scripts/slot_lanes.sh` (r22) |
 | Modelled slot at the chosen LANES | 420 cycles | 368 to 413 (LANES 10, reworked rules) | `python3 model/dd_cycles.py` (r16) |
-| Synthesised cells of the reworked RTL | 75,000 | 107,939 (27,490 flops); the scheduler 46,700 of them | 7eeb563, `make synth` (r21) |
+| Synthesised cells of the reworked RTL | 75,000 | 107,838 (27,490 flops); the scheduler 46,529 of them | 03f0ce1, `make synth` (r22) |
 | Setup at SS before placement, no wires | WNS >= 0 | -232 ps (b7a1061, worst in the scheduler's grant); the scheduler's worst endpoint -32 ps on 7b89e14 | scratch OpenSTA runs (r16, r17) |
-| Setup at SS after placement repair | WNS >= -50 ps, repair within 10% of cells | -10.2 ps, TNS -63 ps, 123,145 cells (+14.1%), outline 307.260 x 204.930 um, wire-length placement at density 0.75 | 7eeb563, `make place` (r21, build C) |
-| Insertion delay and spread of clk after the tree, placement estimates | 350 ps, 80 ps | latest sink 417.3 ps at SS; 369.9 to 422.3 ps, 52.4 ps over 27,051 flop and SRAM clock pins on 7b89e14 (r18) | 7eeb563, `make cts` (r21, build C) |
-| Setup at SS after repair with the tree, placement estimates | WNS >= 0 | -33.8 ps, TNS -0.58 ns; hold +1.11 ps at FF and +6.20 ps at SS after the hold stage | 7eeb563, `make hold` (r21, build C) |
-| Setup at SS on global-route wires | WNS >= 0 | -41.4 ps, TNS -3.5 ns and hold -3.4 ps in the global route stage's report; -44.2 ps, TNS -2.6 ns and hold -7.1 ps on a fresh full global route, no overflow; 511 pins above the 90 ps slew limit there | 7eeb563, `make groute` at 9ff1b91 and the route stage's global route in scratch (r21, build C) |
-| Detailed route, reworked RTL | 0 violations | 114,746 router violations after iteration 0 and 55,562 after iteration 1 (12 threads, 35 min); build S (5fec8c9) 115,830 and 56,182; r20's run on 7b89e14 was stopped with 14,025 after iteration 8 | 7eeb563, `make route_start` at 3f4f367 (r21, build C) |
+| Setup at SS after placement repair | WNS >= -50 ps, repair within 10% of cells | -34.1 ps, TNS -0.11 ns, 124,039 cells (+15.0%), outline 307.260 x 204.930 um, wire-length placement at density 0.65 | 03f0ce1, `make place` (r22, build B) |
+| Insertion delay and spread of clk after the tree, placement estimates | 350 ps, 80 ps | latest sink 413.2 ps at SS; 369.9 to 422.3 ps, 52.4 ps over 27,051 flop and SRAM clock pins on 7b89e14 (r18) | 03f0ce1, `make cts` (r22, build B) |
+| Setup at SS after repair with the tree, placement estimates | WNS >= 0 | -70.9 ps, TNS -2.14 ns; hold +4.51 ps at FF and +6.34 ps at SS after the hold stage | 03f0ce1, `make hold` (r22, build B) |
+| Setup at SS on global-route wires | WNS >= 0 | -105.9 ps, TNS -4.2 ns and hold -24.4 ps on the global route stage's routes, which the detailed router follows, no overflow; -135.5 ps and TNS -62.6 ns on a fresh full global route | 03f0ce1, `make groute` (r22, build B) |
+| Detailed route, reworked RTL | 0 violations | 90,012 router violations after iteration 0 and 36,654 after iteration 1 on the global route stage's routes (12 threads, 30 min); 88,405 and 36,421 on a fresh full global route; at density 0.75, 114,746 and 55,562 on 7eeb563 (r21); r20's run on 7b89e14 was stopped with 14,025 after iteration 8 | 03f0ce1, `make route_start` (r22, build B) |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
 | Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
 | Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
@@ -60,24 +59,28 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Starting utilization | 50% | 50.3% (die 307.260 x 204.930 um), 59% after placement repair at density 0.6 (floorplan and placement reports) on 7b89e14; 62.3% after repair with the tree on the frozen RTL | r17 run e4; frozen, r11, scripts/check_floorplan.py |
 | Keep-out, no cell or shape below M8 | none | none | frozen, r11, scripts/check_targets.py |
 | Scan shift through 16 chains, four-state reset | pass | pass on the final netlist | frozen, r11 |
-| Line and branch coverage | 90% | 99.8% lines (1,064 of 1,066), 99.7% branches (378 of 379) | 7b89e14, `signoff --only design,bench,coverage,mutants` on a scratch copy (r17) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) in control; the CI run of 1224776 caught 25 of 30 when an equivalence proof ran out of time | 7b89e14, `signoff --only design,bench,coverage,mutants` on a scratch copy (r17) |
+| Line and branch coverage | 90% | 99.8% lines (1,070 of 1,072), 99.7% branches (380 of 381) | 19634eb, `.ci/run` on a clean clone (r22) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) in control, the same survivors as in r17 | 19634eb, `.ci/run` on a clean clone (r22) |
 | Global route overflow | none | 729 on the grid of r11, 628 on the grid of r12, 548 (8 gcells) with the M4 pads on tracks | frozen, r11, r12, r13 and r14 |
 | Static IR drop per rail | 3% | 13.3% on VDD, 17.2% on VSS, worst beside the SRAMs of the bank rows (r11's grid) | frozen, whole sign-off run of r14 on r11 |
 | DRC, LVS, antennas | clean | 22 rules beyond stock blocks in the deck (161 windows) and 3,298 shorts in lvs on r11's GDS, and 89,463 markers of the router's checker with 25,941 shorts and no open in the routing check (whole sign-off run of r14); 107,287 router violations after two iterations (r11); on the floorplan, 4 deck markers beyond stock blocks with the grids of r12 and r13; antennas 0 at global route (r11) | frozen, r11, r12, r13 and r14 |
 
 ## Open items
 
-- Reworked RTL: 107,939 synthesised cells against 75,000, most of the excess in the
-  scheduler (budget 24,000). Placement repair leaves -10.2 ps and adds 14.1% to the
-  cells against 10%. The clock tree's latest sink is 417 ps against 350 ps on placement
-  estimates. Repair with the tree leaves -33.8 ps, the hold stage +1.11 ps at FF and
-  +6.20 ps at SS. On the fresh full global route that the detailed router follows,
-  setup reads -44.2 ps, TNS -2.6 ns and hold -7.1 ps, and 511 pins are above the slew
-  limit (runs/r21_delivery_registers.rst). The
-  router left 56,182 violations after two iterations on build S, gathered in the
-  scheduler and in the crossbar's logic. Detailed routing to the end, the ECO stage and
-  the sign-off of the reworked RTL have not run.
+- Reworked RTL: 107,838 synthesised cells against 75,000, most of the excess in the
+  scheduler (budget 24,000). On build B of r22, placement repair leaves -34.1 ps and
+  adds 15.0% to the cells against 10%, and the clock tree's latest sink is 413 ps against
+  350 ps on placement estimates. Repair with the tree leaves -70.9 ps, and the global
+  route stage -105.9 ps, TNS -4.2 ns and hold -24.4 ps (runs/r22_reset_pulse.rst).
+  The worst paths change from build to build with the placement. Detailed routing has
+  run only its first two iterations, with timing over 100 ps short, and its markers
+  gather in the scheduler and the crossbar's logic. Detailed routing to the end, the
+  ECO stage and the sign-off of the reworked RTL have not run.
+- The proof of the netlist against the RTL passes on build B's global route database,
+  clock tree gate copies included, with 3 of 84,335 compare points on random cycles
+  (r22).
+- The requirements plan 8 compare lanes within the 450-cycle slot. At 8 lanes the RTL
+  takes 482 cycles (457 at 9), so the block has 10 lanes (r22).
   The items below are the first pass's.
 - Size: the tables, stores and queues are flops, and ASAP7 flops have no enable. Clock
   gates inferred for every enable group of eight or more flops keep the mux count down,
@@ -113,7 +116,7 @@ are from the frozen RTL (commit e4ae54f and its merge).
   --only rtl` passes every item of the proof on that synthesis's global placement
   netlist (10 of 112,188 points on random cycles), and on the reworked RTL's placed
   netlist of r18 before the tree (3 of 84,167 points on random cycles, 28 minutes), so
-  its pending row is gone. The tree's gate copies have not been through the proof.
+  its pending row is gone. The tree's gate copies went through it on build B of r22.
 - IR drop: 13.3% on VDD and 17.2% on VSS against 3% on r11's grid, worst in the rows
   beside and between the SRAMs of the bank rows, whose rails reach M9 only through
   distant stacks; the grids of r12 and r13 leave those rows as they were.
@@ -149,8 +152,8 @@ with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`
   four-state reset run. Placement and the floorplan and scan check run in the full flow
   only.
 - Flow stages: `make synth`, `floorplan`, `gpl`, `place`, `cts`, `repair` (setup),
-  `hold` (FF, then SS), `groute`, `route_start` (global route for the router, fill and the
-  router's first two iterations), `route` (the router's remaining iterations from those
+  `hold` (FF, then SS), `groute`, `route_start` (fill and the router's first two iterations on
+  the global route stage's routes), `route` (the router's remaining iterations from those
   wires), `eco` (repair on extracted wires, FF, then SS),
   `final` and `gds`. Each saves a database under build/dumbleyung_dr/ and
   reruns only when the content of its inputs changes. `KEEP_STAGES=1` takes the stage
