@@ -245,6 +245,6 @@ records beside this table give the cause and the fix. Times are at the slow corn
      - -36.5 (A) and -4.2 (B) in the global route stage; -62.6 on the fresh route of B
      - +4.51 at FF and +6.34 at SS after the hold stage (B); -24.4 at SS in the global route stage (B)
      - 0 (both builds); 59 on a fresh route of A with 0.40 on M2 and 0.30 on M3
-     - 90,012 and 36,654 router violations after iterations 0 and 1 on the saved routes (B, 12 threads, 30 min); 88,405 and 36,421 on the fresh route
+     - 90,012, 36,654 and 9,010 router violations after iterations 0, 1 and 4 on the saved routes (B, 12 threads, 1 h 2 min to iteration 4); 88,405 and 36,421 after iterations 0 and 1 on the fresh route
      - 107,838 synthesised (27,490 flops); 124,039 after placement repair (B)
      - 37,231 (61%) at global route (B)

@@ -242,13 +242,53 @@ picture, which shows the markers of the run on the fresh route).
 
 .. image:: r22_markers.png
 
-Both detailed routing runs of B began with setup over 100 ps short. They
+A third run on the saved routes went on to iteration 4 in one session
+(``ROUTE_START_ITERATIONS=4``, scratch build folder, 1 h 2 min at 12 threads,
+peak 31.1 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - r22 build B, saved routes
+     - 90,012
+     - 36,654
+     - 36,534
+     - 12,706
+     - 9,010
+   * - r20, 7b89e14, density 0.75, fresh full route
+     - 119,321
+     - 59,534
+     - 63,357
+     - 27,733
+     - 21,551
+
+After iteration 4, 2,665 of the 9,010 markers lie in the crossbar's bin at
+x = 120 to 140 um, y = 60 to 80 um, and the largest classes are the
+end-of-line keep-out on M2 (1,575), M4 (1,083) and M3 (1,045) and shorts on
+M2 (1,171).
+
+All detailed routing runs of B began with setup over 100 ps short. They
 judge the placement's routability, not a closure.
+
+Continuous integration
+----------------------
+
+A dry run of ``.ci/run`` on a clean clone of 26ebed0 (empty home folder,
+``env -i``, locked limits beside it) ended with exit 0 in 14 min 12 s: bench
+16 of 16, coverage 99.8% of lines and 99.7% of branches, mutants 26 of 30 and
+18 of 20 with r17's survivors, and the early sign-off on the floorplan
+passed. The same run on 19634eb took 13 min 38 s.
 
 What was not done
 -----------------
 
-- The router has not run beyond its iteration 1 on this RTL, so the ECO,
+- The router has not run beyond its iteration 4 on this RTL, so the ECO,
   final, views and sign-off stages have not run, and the whole sign-off run
   was not made. The sign-off classes that run before routing are above.
 - Timing is further off than in r21 on a netlist that differs by one reset.
@@ -263,5 +303,6 @@ Next pass
   clusters from one build to the next, and the worst path moves with them.
 - Spread the crossbar's multiplexers, the densest marker bin at both
   densities.
-- Then route on from the saved wires with the DRT-1231 handling, or in one
-  run with more iterations.
+- Then route to the end. Iterations 3 and 4 took 9 and 6 minutes here, so
+  route_start with more iterations in one run may reach zero within a
+  session, with no continuation from saved wires.

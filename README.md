@@ -27,8 +27,8 @@ and r21's build C of the RTL before the mend -41.4 ps, so the timing after place
 varies widely with small changes. The detailed router now follows the global route
 stage's saved routes, since a fresh full global route of build B spread the clock
 arrivals from 73 to 130 ps and read -135.5 ps. At a density of 0.65 the router's first
-two iterations leave 36,654 violations against 55,562 at 0.75 (r21), still gathered in
-the scheduler and in the crossbar's logic. No database of the reworked RTL has been
+two iterations leave 36,654 violations against 55,562 at 0.75 (r21), and its first five
+9,010 against r20's 21,551, a third of them in the crossbar's logic. No database of the reworked RTL has been
 routed to the end, so the ECO stage, the final stage and sign-off have not run on it,
 and the routed figures below are still the first pass's (r11 to r14). What is open is
 listed in signoff/pending and in runs/.
@@ -49,7 +49,7 @@ are from the frozen RTL (commit e4ae54f and its merge).
 | Insertion delay and spread of clk after the tree, placement estimates | 350 ps, 80 ps | latest sink 413.2 ps at SS; 369.9 to 422.3 ps, 52.4 ps over 27,051 flop and SRAM clock pins on 7b89e14 (r18) | 03f0ce1, `make cts` (r22, build B) |
 | Setup at SS after repair with the tree, placement estimates | WNS >= 0 | -70.9 ps, TNS -2.14 ns; hold +4.51 ps at FF and +6.34 ps at SS after the hold stage | 03f0ce1, `make hold` (r22, build B) |
 | Setup at SS on global-route wires | WNS >= 0 | -105.9 ps, TNS -4.2 ns and hold -24.4 ps on the global route stage's routes, which the detailed router follows, no overflow; -135.5 ps and TNS -62.6 ns on a fresh full global route | 03f0ce1, `make groute` (r22, build B) |
-| Detailed route, reworked RTL | 0 violations | 90,012 router violations after iteration 0 and 36,654 after iteration 1 on the global route stage's routes (12 threads, 30 min); 88,405 and 36,421 on a fresh full global route; at density 0.75, 114,746 and 55,562 on 7eeb563 (r21); r20's run on 7b89e14 was stopped with 14,025 after iteration 8 | 03f0ce1, `make route_start` (r22, build B) |
+| Detailed route, reworked RTL | 0 violations | 90,012 router violations after iteration 0, 36,654 after 1 and 9,010 after 4 on the global route stage's routes (12 threads, 1 h 2 min, scratch run of route_start with 4 iterations); at density 0.75, 55,562 after iteration 1 on 7eeb563 (r21) and 21,551 after 4 on 7b89e14 (r20) | 03f0ce1, `make route_start` (r22, build B) |
 | Standard cells | about 50,000 | 160,379 synthesised (36,955 flops), 230,433 after repair with the tree; 159,724 from the flow's synthesis with one flop per word | frozen, r11; r14 (scratch synthesis) |
 | Setup at SS with OCV and ageing, 998 ps | WNS >= 0 | -1,454 ps on r11's routed database (18,642 of 76,042 endpoints); the flow read -1,017 ps after repair with the tree | frozen, whole sign-off run of r14 on r11 |
 | Hold at FF | WNS >= 0 | -274 ps (8,484 endpoints), -359 ps at SS; no hold repair | frozen, whole sign-off run of r14 on r11 |
